@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each row below is a case that failed on the plan as first written, the fix now
+in the specification, and the testbench run or flow run that covers it. A
+second set of cases, found later by reading the plan, follows in the second
+table.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With the stream always valid at four lanes, a skid buffer accepts beat 79 while beats 77 and 78 are queued. The engine starts it 32 cycles later and the last setpoint comes about 180 cycles after acceptance, against 161.
+     - high
+     - ``ingress_ready`` is registered from the engine's slot schedule and is high only when the engine can start the beat in the next cycle.
+     - run ``workload`` (``FIGURE loop_cycles``), and the bench's assertion that accepted beats of a frame are exactly 64/LANES cycles apart
+   * - Beat 79 arrives without its last flag or is dropped, so the frame never closes and every beat of the next frame is dropped as a repeat. A reset released mid-frame runs a pass on a partial frame.
+     - high
+     - A last flag closes the frame even on a dropped beat. A repeated index closes the open frame, is counted, and opens the next. After a core reset, beats are discarded up to the first last flag.
+     - run ``errors``; run ``reset_core`` (release mid-frame)
+   * - A core reset alone resets the FIFO's write pointer from Gray 0111 to 0000 while the slow side reads it, so a stale increment can be sent twice and a held ``slow_valid`` is withdrawn without a transfer.
+     - high
+     - The FIFO stops whenever either reset pin is low. Each side stops on its own clock edge and clears its pointer only when the other side has stopped.
+     - run ``reset_slow`` and run ``reset_core``, with the bench's checks for double delivery and withdrawn ``slow_valid``
+   * - With ``slow_ready`` low across a window end, the newer window was skipped while the next window's first pass rewrote the older window's sums, so 88 of 96 increments came from a one-sample sum, uncounted.
+     - medium
+     - The unfinished projection is abandoned and counted when the next window ends, and the window just ended is projected.
+     - run ``backpressure`` (``ABANDONED`` read back)
+   * - A one-beat frame after a full frame started its pass at about cycle 138 while the first pass still wrote state until about 148, both on the single history port.
+     - medium
+     - The next frame's first beat is held until the previous pass has written its last state word.
+     - run ``errors`` (one-beat frame, state checked over the following frames)
+   * - A projection-coefficient write between frames meets the projection's reads of the same single-port memory, and the plan gave no order.
+     - medium
+     - Configuration is served first on the projection memories. Which increments of a running projection see the write is free, and ``STATUS`` shows a projection in progress.
+     - run ``config`` (checker accepts either value only for the affected increments)
+   * - The projection and history formulas used global corrector numbers, so vertical words ran past 512.
+     - low
+     - The formulas use indices within the plane.
+     - run ``config`` (every memory read back through the address map)
+   * - A history read after reset returned the state from before the reset while the compensator used zero.
+     - low
+     - Configuration reads also return zero for a cleared word.
+     - run ``reset_core`` (history reads before the first pass)
+   * - An asynchronous reset 0.3 ns after a write edge moved the memory enables inside their 0.85 ns hold window.
+     - low
+     - Registers that drive memory pins have no asynchronous reset, and their enables clear synchronously.
+     - run ``reset_write`` (coefficient read back after a reset in the write cycle)
+   * - Fixing 52% utilization on the routed database would make the placed check read about 49%.
+     - low
+     - 52% is measured on the placed database that CI builds, and the routed figure is recorded too.
+     - the floorplan check in CI, on the placed database
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A reset of one domain, asserted asynchronously through the AND of both pins, clears the slow output register while ``clk_slow`` and its receiver run, so the receiver can sample ``slow_valid`` high with some data bits already cleared. ``rst_slow_n`` alone makes the write side read full at an arbitrary point of the ``clk_core`` cycle, where the projection samples it without a synchronizer.
+     - high
+     - Reset assertion is synchronized too. The AND of the pins reaches each domain through a synchronizer and stops transfers on a clock edge, and each side clears its pointer only after the other has stopped. The minimum reset length is 200 ns to cover the handshake.
+     - runs ``reset_slow`` and ``reset_core`` (assertion swept over a transfer); the structure of the synchronizers is held by sign-off's crossing check
+   * - ``rst_core_n`` falls just before an edge while a coefficient write is loading the memory pin registers. Upstream address registers clear asynchronously at different times, and the pin registers capture the write enable with a partly cleared address, so another coefficient is overwritten.
+     - high
+     - The core reset is synchronized on assertion, so every core register enters reset on one edge. The pin registers capture a whole access on that edge and their enables clear on the next.
+     - run ``reset_write``
+   * - With a saturating accumulator of unshifted products, dx = 16,000 at every BPM with coefficients of +8,000 for BPMs 0 to 39 and -8,000 for 40 to 79 saturates on the 17th beat and ends at full-scale negative, against a true sum of zero.
+     - high
+     - Each product is rounded and shifted right by 6 before it is added, so 80 terms fit 32 bits exactly and no saturation is needed.
+     - run ``saturation`` (this case gives an accumulator of exactly zero)
+   * - In scan capture both clock multiplexers select ``clk_scan``, so the FIFO crossings become paths of one clock between two unbalanced trees, and neither the functional nor the shift constraints check their hold.
+     - medium
+     - A third constraint file, ``capture``, times the capture cycle at both corners, and hold on the crossings is repaired in it.
+     - sign-off timing in mode ``capture``, once the clock trees are built
+   * - A repeated index that carries the last flag closed the frame and then opened and closed a second frame, so one sample gave two passes and 64 extra setpoints.
+     - medium
+     - A repeated index with the last flag closes only the open frame. Its reading is dropped and counted in ``DUPLICATE``.
+     - run ``errors``

@@ -1,0 +1,412 @@
+Luzon-FOFB specification
+========================
+
+Luzon-FOFB is the fast orbit feedback processor of the storage-ring orbit
+controller. Every 25 us the BPM link aggregator delivers one frame of 80 beats,
+one for each BPM, with its x and y readings. The block subtracts the golden
+orbit, multiplies each difference by its plane's column of the inverse response
+matrix and adds the products into one accumulator for each of the 64 fast
+correctors. When the frame is complete it runs each corrector's PI term and
+second-order IIR section and sends 64 setpoints to the corrector link block.
+Every 40 samples it multiplies each plane's window sums of fast setpoints by a
+projection matrix and sends 96 slow increments on a port in their own clock
+domain. Configuration packets share the ingress stream, and read responses
+return on the fast egress.
+
+Each reading is multiplied into every accumulator as soon as it arrives, which is
+the input-at-a-time order of the shift, weight and accumulate scheme
+(*An Electro-Optical Image Algebra Processing System for Automatic Target
+Recognition*, section 3.2 and theorem 1 of section 3.3.1). The product of the
+matrix and the vector therefore starts before the vector is complete, and after
+the last beat only that beat's products and the compensation pass remain.
+
+The block is built in IHP SG13G2 as one flat level, ``fofb``. The first stepping
+is signed off at 120 MHz; the second closes 125 MHz by a timing ECO on the
+routed database of the first. Ports, word formats, the arithmetic, the
+configuration space and the reset behaviour seen from outside are defined in the
+Luzon-FOFB interface document and are not repeated here.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - BPMs
+     - 80, x and y readings of 16 bits, signed
+   * - fast correctors
+     - 64; 0 to 31 horizontal (x), 32 to 63 vertical (y)
+   * - slow correctors
+     - 96; 0 to 47 horizontal, 48 to 95 vertical
+   * - matrix coefficients
+     - 16 bits, 80 x 32 for each plane, 5,120 in all
+   * - projection coefficients
+     - 16 bits, 48 x 32 for each plane
+   * - accumulators
+     - 64 of 32 bits, in flip-flops
+   * - gains
+     - 7 for each plane, 16 bits with 13 fraction bits
+   * - setpoints and increments
+     - 24 bits, signed, saturated
+   * - compensator state
+     - integrator, two IIR states and the window sum, 32 bits each, per corrector
+   * - MAC lanes L
+     - parameter ``LANES``: 2, 4 or 8, since L must divide 64; 4 is the plan
+   * - beat interval
+     - 64/L cycles, 16 at L = 4
+   * - sample
+     - 3,000 cycles at 120 MHz, 3,125 at 125 MHz
+
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+Every product is rounded once, to nearest with ties toward plus infinity, by
+adding half of the dropped weight and shifting right arithmetically. A matrix
+term is a 16 x 16 product shifted by 6, so it lies within :math:`\pm 2^{24}`, and
+80 terms lie within :math:`\pm 1.35 \times 10^9`. The accumulators therefore
+need no saturation, which also makes the result independent of the order of
+the beats. A saturating accumulator of unshifted products would reach full
+scale on the 17th of 80 equal products of 16,000 x 8,000 and could turn a true
+sum of zero into a full-scale error.
+
+The compensator's scaled products are 32 x 16 products shifted by 13, which lie
+within :math:`\pm 2^{33}`. Each state update adds at most three of them, so 36
+bits hold the sum exactly before it is saturated to 32. A window sum of 40
+setpoints lies within :math:`\pm 40 \cdot 2^{23}`; it is saturated only because
+a configuration write can load any value. The projection adds 32 products of 48
+bits, which need 53 bits; the sum is held in 56 bits and saturated to 24 after
+the shift by 20.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - memories
+   * - ``ingress``
+     - input register of the stream; ``ingress_ready`` from the engine's slot counter; frame tracking (seen mask, frame open, wait for the first last flag, frame hold); configuration sequencing and read responses
+     - none
+   * - ``reference``
+     - golden orbit read by BPM index; saturated differences dx and dy, zero for a beat that is not used
+     - golden, 256 x 32
+   * - ``matrix_engine``
+     - four bank groups, each with its coefficient bank, capture register, sequencer, lanes and the accumulators of its 16 correctors; broadcast pipeline of dx to groups 0 and 1 and dy to groups 2 and 3; gather pipeline to the compensator
+     - coef0 to coef3, 512 x 64
+   * - ``compensator``
+     - one datapath for each plane with two 32 x 16 multipliers, one corrector every 4 cycles, corrector pair (k, 32 + k) together; history port arbitration; sample and window counters
+     - hist_x, hist_y, 256 x 64
+   * - ``projection``
+     - one 32 x 16 multiply-accumulate; reads the ended window's sums between passes; writes increments into the asynchronous FIFO
+     - proj_x, proj_y, 512 x 64
+   * - ``fast_egress``
+     - queue of eight words merging setpoints and read responses onto the fast port
+     - none
+   * - ``slow_egress``
+     - FIFO read side and output register in ``clk_slow``
+     - none
+   * - ``control``
+     - gains, ``CONTROL``, the read-only lane count, status and counters
+     - none
+   * - wrappers
+     - ``sram_512x64``, ``sram_256x64``, ``sram_256x32``, ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_2), ``sync_bit``, ``reset_sync``, ``async_fifo`` (Gray pointers, 8 words)
+     -
+
+Bank group b holds correctors 16b to 16b + 15, so groups 0 and 1 serve the
+horizontal plane and groups 2 and 3 the vertical one. The coefficient layout of
+the interface document does not depend on L. At L = 4 each group has one lane,
+which reads a word every 4 cycles and does one multiply-accumulate a cycle, in
+corrector order. At L = 8 each group has two lanes that take words in turn, one
+every cycle between them. At L = 2 one lane serves two groups of one plane, all
+16 correctors of the lower group first. In every case corrector c of a group
+finishes no later than cycle c mod 16 of the beat's sequence (c mod 32 at L = 2),
+and two pairs finish every cycle at L = 4, so the compensator never waits for
+the engine after the first pair.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The top level connects the units with the signals below. Pulses last one cycle
+of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - rule
+   * - ``beat_valid``, ``beat_index``, ``beat_x``, ``beat_y``, ``beat_use``, ``beat_first``, ``beat_close``
+     - ingress to reference and matrix engine
+     - A pulse in the engine's slot. ``beat_use`` low gives a zero difference. ``beat_first`` starts the accumulators from the beat's terms. ``beat_close`` ends the frame. A frame closed by a beat that is not used is sent as a beat with ``beat_use`` low.
+   * - ``diff_valid``, ``diff_x``, ``diff_y``
+     - reference to matrix engine
+     - the beat's differences, a fixed number of cycles after ``beat_valid``
+   * - ``engine_busy``
+     - matrix engine to ingress
+     - high from the cycle after ``beat_valid`` until the beat's last term is accumulated, and for a closing beat up to and including the cycle of ``pass_start``
+   * - ``pass_start``
+     - matrix engine to compensator
+     - pulse once e(0) and e(32) of the closed frame are final; e(k) and e(32 + k) are final k cycles later at the latest
+   * - ``gather_request``, ``gather_index`` and ``gather_valid``, ``gather_x``, ``gather_y``
+     - compensator and matrix engine
+     - a request for pair k returns e(k) and e(32 + k) with ``gather_valid`` a fixed number of cycles later, at most 3
+   * - ``pass_busy``
+     - compensator to ingress
+     - high from the cycle after ``pass_start`` until the cycle after the pass's last history write; no pass starts while ``FAST_ENABLE`` is clear
+   * - ``cfg_write``, ``cfg_read``, ``cfg_address``, ``cfg_wdata``
+     - ingress to every unit
+     - one access at a time, a pulse with address and data, issued only while ``engine_busy`` and ``pass_busy`` are low, and for a read only while ``resp_ready`` is high
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - each unit to ingress, ORed
+     - a pulse from the owner of the address within 16 cycles of ``cfg_read``; data is zero outside the pulse. ``control`` answers every address that no memory owns
+   * - ``resp_valid``, ``resp_word`` and ``resp_ready``
+     - ingress and fast egress
+     - a read response, held until ``resp_ready``
+   * - ``setpoint_valid``, ``setpoint_word`` and ``setpoint_space``
+     - compensator and fast egress
+     - ``setpoint_space`` is the number of free queue entries; the compensator starts a pair only when the space less the words already in flight is at least 2
+   * - ``window_end``, ``ended_parity``, ``sample_count``, ``window_parity``
+     - compensator to projection and control
+     - pulse once the 40th pass of a window has written its state
+   * - ``sum_request``, ``sum_plane``, ``sum_index``, ``sum_grant``, ``sum_valid``, ``sum_value``
+     - projection and compensator
+     - a read of the window sum W of fast index k of the ended window; granted only in cycles when no pass or configuration access uses the history port; cleared words read 0
+   * - ``fifo_write``, ``fifo_wdata``, ``fifo_full``, ``fifo_stopped``
+     - projection to the FIFO write side
+     - ``fifo_full`` is high while ``fifo_stopped`` is high; the projection abandons a running projection when ``fifo_stopped`` rises
+   * - ``abandon_valid``, ``abandon_count``
+     - projection to control
+     - a pulse adding the count of unsent increments to ``ABANDONED``
+   * - ``count_*``, ``frame_open``, ``waiting_first_last``, ``projection_busy``
+     - to control
+     - event pulses and status levels
+
+Memories
+--------
+
+All nine memories are single-port IHP SG13G2 macros behind a wrapper. The
+wrapper holds a register on every input pin and a capture register on the read
+data, so read data is valid three cycles after the request. None of these
+registers has an asynchronous reset. The memory and write enables clear
+synchronously in reset, so that a reset never moves a memory input inside its
+hold window. A_DLY is tied to 1 and the BIST inputs are held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - unit
+     - size (um)
+   * - coef0 to coef3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - matrix engine
+     - 784.48 x 191.34
+   * - proj_x, proj_y
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - projection
+     - 784.48 x 191.34
+   * - hist_x, hist_y
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - compensator
+     - 784.48 x 118.78
+   * - golden
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - reference
+     - 416.64 x 118.78
+
+The history port of each plane serves the compensation pass first, then
+configuration accesses, then the projection. The projection memories serve
+configuration first. A coefficient write uses the bit mask, so every
+configuration write takes one cycle of the memory.
+
+Cycle budget
+------------
+
+Each corrector's state is two 64-bit words (the IIR word and the window's
+word), read and written once in a pass through a single-port memory, so each
+plane needs 4 port cycles a corrector. The pass takes 32 x 4 = 128 port cycles,
+with both planes in parallel. The state reads do not depend on the
+accumulators. Each compensation step needs seven products (Kp e, Ki e, b0 p,
+b1 p, b2 p, a1 y, a2 y), which two multipliers supply in 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the last beat is accepted
+     - cycles
+   * - wait for the engine's slot, since ready is raised only in the cycle before it
+     - 1
+   * - golden read, difference, broadcast to the farthest group
+     - 6
+   * - first pair's multiply-accumulate
+     - 3
+   * - gather to the compensator
+     - 3
+   * - 31 more pairs at 4 cycles
+     - 124
+   * - last pair's arithmetic up to the setpoint
+     - 10
+   * - fast egress queue and the second word of the pair
+     - 2
+   * - total, against the loop budget of 161
+     - 149
+
+The budget holds at 125 MHz, since the bound stays in cycles. A beat that
+waited in a buffer behind an earlier beat would add up to 64/L cycles for each
+queued beat, which a 12-cycle margin cannot take, so ``ingress_ready`` is high
+only in a cycle after which the engine can start the beat at once. With the stream always valid a
+vector takes 80 x 64/L cycles (1,280 at L = 4). The first beat of the next frame
+is held until the previous pass has written its last state word, about 150
+cycles after the last beat, which keeps two passes off the history port and the
+next frame's terms out of accumulators not yet gathered. A frame every 1,430
+cycles can be sustained against 3,000. The figures for L = 8, 4 and 2 are 790,
+1,430 and 2,710 cycles.
+
+Frame tracking
+--------------
+
+The frame rules are those of the interface document. A beat with a repeated
+index and the last flag closes only the open frame, so one sample never gives
+two passes. The repeated beat without a last flag is held in the input register
+until the pass of the frame that it closed has ended, and then enters the engine
+as the first beat of the next frame. After a core reset every BPM beat is
+discarded up to and including the first one with the last flag, so no pass runs
+on a partial frame.
+
+Configuration beats are executed in stream order once the engine has no beat in
+flight and no pass is running.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``clk_core``
+     - 8.333 ns; 8.0 ns in the second stepping
+     - main
+   * - ``clk_slow``
+     - 25 ns
+     - asynchronous to ``clk_core``
+   * - ``clk_scan``
+     - 40 ns
+     - asynchronous; used in test mode only
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1), with one constraint file each. A third file,
+``capture`` (``test_mode`` 1, ``scan_en`` 0), times the capture cycle, in
+which one ``clk_scan`` pulse clocks both trees and the FIFO crossings become
+paths of one clock. In test mode two clock multiplexers at the west edge give
+both domains ``clk_scan``, and both trees are built below them. Every clock gate
+has its test enable on ``scan_en``.
+
+Resets
+~~~~~~
+
+Both assertion and release of ``rst_core_n`` reach the core domain through a
+two-stage synchronizer, so every core register enters and leaves reset on one
+clock edge. A pin that falls just before an edge therefore cannot clear an
+address register while a write enable is still captured from the old state.
+The memory pin registers, which have no asynchronous reset, capture a whole
+access on the edge where reset takes effect, and their enables clear on the
+next edge, so the memory completes that access or none. In test mode the
+synchronizer is bypassed.
+
+The asynchronous FIFO, its pointer synchronizers, the slow output register and
+the projection's output side stop whenever either reset pin is low. The AND of
+the two pins is synchronized into each domain, where it stops transfers on a
+clock edge: the write side reads full and the read side drops ``slow_valid``.
+Each side clears its pointer only once it sees, through a second synchronizer,
+that the other side has stopped too, so no Gray pointer changes while the other
+side still reads it. The slow domain contains nothing else, so it needs no
+reset of its own.
+
+The minimum reset length covers this handshake. With Ts = 25 ns and Tc =
+8.333 ns, a stop reaches the slow side within 3 Ts and the core side within
+3 Tc; each side clears within a further three periods of the other clock; and
+the cleared pointer must pass the other side's two-stage synchronizer before
+that side restarts, which happens at least one of its periods after the pin
+rises. The slow side therefore needs 3 Ts + 3 Ts + 3 Ts - Ts = 200 ns at the
+worst, and the core side less. Each reset pin must be low for at least 200 ns,
+eight periods of ``clk_slow``, with both clocks running. This is longer than
+the core reset synchronizer (3 Tc) and every pipeline flush, which all happen
+at the clock edge where reset takes effect.
+
+Scan
+~~~~
+
+Full scan has nine chains: eight in the core domain and one in the slow
+domain, each in one domain, stitched in placement order. No chain ends on the
+first stage of a synchronizer. The scan ports exist in the RTL, with
+``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is 3.5 times as long as tall, between the BPM aggregator to the
+north and the corrector link block to the south, with a core margin of 20 um.
+The trial die is 3,500 x 1,000 um. At RTL freeze it is recomputed so that
+standard cells and macros fill 52% of the core on the placed database (scan
+flip-flops in, before the clock tree). The routed figure is higher by the tree
+and the repairs, and both are recorded.
+
+The six 512-word macros take most of the length, in two rows that leave one
+logic band along the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - contents, west to east
+     - orientation
+   * - north row, against the core's top edge
+     - coef0, coef1, ingress channel of at least 150 um, coef2, coef3
+     - R0, pins facing the band
+   * - south row, against the core's bottom edge
+     - hist_x, hist_y, fast egress channel of at least 100 um, proj_x, proj_y
+     - MX, pins facing the band
+   * - band, under the ingress channel
+     - golden, at least 80 um below the north row
+     - MX, pins facing north
+
+The north row is 4 x 784.48 + 150 = 3,288 um long and the south row
+4 x 784.48 + 100 = 3,238 um, against a core of 3,460 um. The band between the
+rows is 960 - 2 x 191.34 = 577 um tall under the 512-word macros.
+
+The macros' pins lie along their 784 um edges, so each bank group's capture
+register and lanes sit in the band under their bank. Ingress and reference
+logic sit at the mouth of the ingress channel, the compensator at the centre
+above hist_y and the egress channel, and the projection engine above the
+projection memories. The ``clk_slow`` logic and the FIFO read side sit at the
+east edge, the clock multiplexers and reset synchronizers at the west edge. The
+broadcast, the gather and each coefficient word run the long way and are
+registered at least once per bank. Pins are placed by script on their sides, in
+the order of their bus bits: ingress on the north edge, fast egress on the
+south, slow egress on the east, and clocks, resets and scan on the west.
+
+The power grid has Metal1 rails, horizontal Metal5 straps over logic and
+macros that cross the macros' Metal4 supply pins, and vertical TopMetal1 straps
+that carry the block's supply pins. Nothing is drawn on TopMetal2, which
+belongs to the chip. Signals use Metal1 to Metal5.
+
+Timing
+------
+
+A 512 x 64 read takes 6.42 to 6.56 ns at the slow corner over the Liberty
+table, up to 6.89 ns with the 5% derate. At 8.0 ns less the 0.24 ns setup
+uncertainty this leaves about 0.9 ns for wire, skew and setup, so each read is
+captured by a flip-flop beside its pin with no logic in between, and the memory
+clock pins are taken off the tree early rather than late. The memory inputs are
+launched from flip-flops beside the pins, and their hold times (up to 1.1 ns
+slow and 0.41 ns fast on data and mask, 0.85 and 0.34 ns on the address) are
+repaired there, on about 1,100 pins. Every other path is pipelined to meet
+7.0 ns at placement, so that the 125 MHz ECO touches well under 4% of the
+instances.
