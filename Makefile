@@ -1,0 +1,95 @@
+BUILD ?= build/fofb
+NUM_THREADS ?= 4
+LANES ?= 4
+CLK_CORE_PERIOD ?= 8.333
+YOSYS ?= yosys
+OPENROAD ?= openroad
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export BUILD NUM_THREADS LANES CLK_CORE_PERIOD RTL_FILES
+export TMPDIR := /tmp
+
+.PHONY: all synth floorplan scan pdn place image check-floorplan test-check-floorplan check-modes cell-counts clean FORCE
+all: place image check-floorplan
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+image: $(BUILD)/place.png
+
+# stage inputs
+common := flow/config.tcl
+synth_inputs := design.json $(RTL_FILES) $(common) flow/synth.tcl
+floorplan_inputs := $(BUILD)/synth.v $(common) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/func.sdc
+scan_inputs := $(BUILD)/floorplan.odb $(common) flow/open.tcl flow/scan.tcl constraints/func.sdc
+pdn_inputs := $(BUILD)/scan.odb $(common) flow/open.tcl flow/pdn.tcl
+place_inputs := $(BUILD)/pdn.odb $(common) flow/open.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc
+image_inputs := $(BUILD)/place.odb flow/image.tcl
+
+# A stage's signature holds the hashes of its inputs and is rewritten only
+# when they change, so a touched but unchanged file redoes nothing.
+$(BUILD)/%.inputs: FORCE | $(BUILD)
+	@{ sha256sum $($*_inputs) && echo "LANES=$(LANES) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v
+$(BUILD)/scan.inputs: $(BUILD)/floorplan.odb
+$(BUILD)/pdn.inputs: $(BUILD)/scan.odb
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb
+$(BUILD)/image.inputs: $(BUILD)/place.odb
+
+# run TOOL SCRIPT STAGE: log, seconds, and the log's tail on failure
+run = start=$$(date +%s); \
+  $(1) $(2) > $(BUILD)/$(3).log 2>&1 || { tail -n 40 $(BUILD)/$(3).log; exit 1; }; \
+  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(3).seconds
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call run,$(YOSYS) -c,flow/synth.tcl,synth)
+	@cat $(BUILD)/synth_cells.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run,$(OPENROAD) -exit -no_init,flow/floorplan.tcl,floorplan)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
+	$(call run,$(OPENROAD) -exit -no_init,flow/scan.tcl,scan)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call run,$(OPENROAD) -exit -no_init,flow/pdn.tcl,pdn)
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call run,$(OPENROAD) -exit -no_init,flow/place.tcl,place)
+	@cat $(BUILD)/place_report.txt
+
+$(BUILD)/place.png: $(BUILD)/image.inputs
+	$(call run,$(OPENROAD) -exit -no_init,flow/image.tcl,image)
+
+$(BUILD):
+	mkdir -p $@
+
+# own floorplan check, and a mis-oriented copy that it must reject
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+test-check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) -exit -no_init -no_splash tests/cases/misoriented_macro.tcl
+	@if CHECK_ODB=$(BUILD)/cases/misoriented_macro.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/cases/misoriented_macro.log 2>&1; then \
+	  echo "check_floorplan passed a mis-oriented macro"; exit 1; \
+	else grep "FAIL" $(BUILD)/cases/misoriented_macro.log; echo "check_floorplan rejected the mis-oriented macro, as expected"; fi
+
+# the test modes' constraints on the placed database
+check-modes: $(BUILD)/place.odb
+	for mode in func shift capture; do \
+	  MODE=$$mode $(OPENROAD) -exit -no_init -no_splash flow/modes.tcl > $(BUILD)/mode_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/mode_$$mode.log; exit 1; }; \
+	  echo "$$mode: $$(grep -E '^(worst slack|tns)' $(BUILD)/mode_$$mode.txt | tr '\n' ' ')"; \
+	done
+
+# synthesis alone at every lane count
+cell-counts:
+	for lanes in 2 4 8; do $(MAKE) synth LANES=$$lanes BUILD=$(BUILD)/lanes$$lanes || exit 1; done
+	@for lanes in 2 4 8; do echo "LANES=$$lanes: $$(tr '\n' ' ' < $(BUILD)/lanes$$lanes/synth_cells.txt)"; done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,74 @@
+set design fofb
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/fofb"}]
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_names {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Memory views come from the kit's SRAM folder. The flow platform's copies of
+# the 512x64 and 256x64 Liberty give the outputs a max_capacitance of 6.4e-14
+# pF, which stops repair_design.
+proc macro_view {name kind {corner ""}} {
+  set file [expr {$kind eq "lef" ? "$::sram_dir/lef/$name.lef" : "$::sram_dir/lib/${name}_$corner.lib"}]
+  if {![file exists $file]} { error "no view $file" }
+  return $file
+}
+
+set macro_lefs {}
+foreach name $macro_names { lappend macro_lefs [macro_view $name lef] }
+
+# corners: name, cell Liberty, macro Liberty corner
+set corners {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C
+}
+proc corner_libs {corner} {
+  foreach {name cells macros} $::corners {
+    if {$name ne $corner} continue
+    set libs [list $::platform/lib/$cells]
+    foreach macro $::macro_names { lappend libs [macro_view $macro lib $macros] }
+    return $libs
+  }
+  error "unknown corner $corner"
+}
+
+# synthesis
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set clk_core_period [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 8.333}]
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set synth_dont_use [concat $dont_use {
+  sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}]
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set die_width 3500.0
+set die_height 1000.0
+set core_margin 20.0
+set site CoreSite
+set ingress_channel 150.0
+set egress_channel 100.0
+set golden_drop 80.0
+set macro_halo 10.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set signal_layers Metal1-Metal5
+set route_layers Metal2-Metal5
+
+# scan
+set core_chains 8
+set slow_chains 1
+
+# placement
+set place_density 0.60
+set setup_margin 0.0
+set hold_margin 0.03
