@@ -1,0 +1,378 @@
+module bank_group #(
+  parameter int LANES = 4,
+  parameter bit UPPER = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_enable,
+
+  input  logic        start,
+  input  logic [6:0]  start_index,
+  input  logic        start_first,
+
+  // difference, unused by an upper group at two lanes
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        diff_load,
+  input  logic [15:0] diff_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // lane sharing, used only at two lanes
+  /* verilator lint_off UNUSEDSIGNAL */
+  output logic [15:0] share_coef,
+  input  logic [15:0] partner_coef,
+  output logic [31:0] share_term,
+  input  logic [31:0] partner_term,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [3:0]  gather_select,
+  output logic [31:0] gather_value,
+
+  input  logic        cfg_write,
+  input  logic        cfg_read,
+  input  logic [8:0]  cfg_word,
+  input  logic [1:0]  cfg_slot,
+  input  logic [15:0] cfg_wdata,
+  output logic        cfg_rvalid,
+  output logic [15:0] cfg_rdata
+);
+
+  localparam int INTERVAL = 64 / LANES;
+  localparam int STEP_BITS = $clog2(INTERVAL);
+  localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(INTERVAL - 1);
+
+  // at two lanes the lower group of a plane multiplies for both groups
+  localparam int UNITS = (LANES == 8) ? 2 : 1;
+  localparam bit LENDS = (LANES == 2) && !UPPER;
+  localparam bit BORROWS = (LANES == 2) && UPPER;
+
+  // sequencer
+  logic                 running;
+  logic [STEP_BITS-1:0] step;
+  logic [6:0]           index;
+  logic                 first;
+  logic                 now_active;
+  logic [STEP_BITS-1:0] now_step;
+  logic [6:0]           now_index;
+  logic                 now_first;
+  logic                 fetch;
+  logic [1:0]           fetch_word;
+
+  assign now_active = start || running;
+  assign now_step   = start ? '0 : step;
+  assign now_index  = start ? start_index : index;
+  assign now_first  = start ? start_first : first;
+
+  generate
+    if (LANES == 8) begin : g_fetch_pairs
+      assign fetch      = now_active && !now_step[1];
+      assign fetch_word = {now_step[2], now_step[0]};
+    end else if (LANES == 4) begin : g_fetch_single
+      assign fetch      = now_active && now_step[1:0] == 2'd0;
+      assign fetch_word = now_step[3:2];
+    end else begin : g_fetch_halves
+      assign fetch      = now_active && now_step[1:0] == 2'd0 && now_step[4] == UPPER;
+      assign fetch_word = now_step[3:2];
+    end
+  endgenerate
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      step    <= '0;
+      index   <= '0;
+      first   <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      step    <= STEP_BITS'(1);
+      index   <= start_index;
+      first   <= start_first;
+    end else if (running) begin
+      step <= step + 1'b1;
+      if (step == LAST_STEP) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // coefficient bank, configuration only while no beat is in flight
+  logic        bank_read;
+  logic [8:0]  bank_address;
+  logic [63:0] bank_mask;
+  logic [63:0] bank_word;
+
+  assign bank_read    = fetch || cfg_read;
+  assign bank_address = fetch ? {now_index, fetch_word} : cfg_word;
+  assign bank_mask    = 64'hffff << {cfg_slot, 4'd0};
+
+  sram_512x64 u_bank (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .read    (bank_read),
+    .write   (cfg_write),
+    .address (bank_address),
+    .wdata   ({4{cfg_wdata}}),
+    .wmask   (bank_mask),
+    .rdata   (bank_word)
+  );
+
+  // read data arrives three cycles after the request
+  logic [2:0]      fetch_pipe;
+  logic [2:0]      first_pipe;
+  logic [2:0]      cfg_pipe;
+  logic [2:0][1:0] word_pipe;
+  logic [2:0][1:0] slot_pipe;
+  logic            arrive;
+  logic [1:0]      arrive_word;
+  logic            arrive_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pipe <= '0;
+      first_pipe <= '0;
+      cfg_pipe   <= '0;
+      word_pipe  <= '0;
+      slot_pipe  <= '0;
+    end else begin
+      fetch_pipe <= {fetch_pipe[1:0], fetch};
+      first_pipe <= {first_pipe[1:0], now_first};
+      cfg_pipe   <= {cfg_pipe[1:0], cfg_read};
+      word_pipe  <= {word_pipe[1:0], fetch_word};
+      slot_pipe  <= {slot_pipe[1:0], cfg_slot};
+    end
+  end
+
+  assign arrive       = fetch_pipe[2];
+  assign arrive_word  = word_pipe[2];
+  assign arrive_first = first_pipe[2];
+
+  // configuration read data, zero outside the pulse
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rvalid <= 1'b0;
+      cfg_rdata  <= '0;
+    end else begin
+      cfg_rvalid <= cfg_pipe[2];
+      cfg_rdata  <= cfg_pipe[2] ? bank_word[{slot_pipe[2], 4'd0} +: 16] : '0;
+    end
+  end
+
+  // coefficient selection, one slot a cycle for each unit
+  logic        coef_valid [UNITS];
+  logic [3:0]  coef_corrector [UNITS];
+  logic        coef_first [UNITS];
+  logic [15:0] coef [UNITS];
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_select
+    logic       own_arrive;
+    logic       busy;
+    logic [1:0] slot;
+    logic [1:0] word_number;
+    logic       word_first;
+
+    assign own_arrive = arrive && (UNITS == 1 || arrive_word[0] == 1'(u));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy              <= 1'b0;
+        slot              <= '0;
+        word_number       <= '0;
+        word_first        <= 1'b0;
+        coef_valid[u]     <= 1'b0;
+        coef_corrector[u] <= '0;
+        coef_first[u]     <= 1'b0;
+      end else if (own_arrive) begin
+        busy              <= 1'b1;
+        slot              <= 2'd1;
+        word_number       <= arrive_word;
+        word_first        <= arrive_first;
+        coef_valid[u]     <= 1'b1;
+        coef_corrector[u] <= {arrive_word, 2'd0};
+        coef_first[u]     <= arrive_first;
+      end else if (busy) begin
+        busy              <= slot != 2'd3;
+        slot              <= slot + 2'd1;
+        coef_valid[u]     <= 1'b1;
+        coef_corrector[u] <= {word_number, slot};
+        coef_first[u]     <= word_first;
+      end else begin
+        coef_valid[u] <= 1'b0;
+      end
+    end
+
+    // at eight lanes the next word arrives before this one is used up, so the unit keeps its own copy
+    if (LANES == 8) begin : g_copy
+      logic [47:0] rest;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rest    <= '0;
+          coef[u] <= '0;
+        end else if (own_arrive) begin
+          rest    <= bank_word[63:16];
+          coef[u] <= bank_word[15:0];
+        end else begin
+          rest    <= {16'd0, rest[47:16]};
+          coef[u] <= rest[15:0];
+        end
+      end
+    end else begin : g_direct
+      logic [1:0] pick;
+
+      assign pick = own_arrive ? 2'd0 : slot;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          coef[u] <= '0;
+        end else begin
+          coef[u] <= bank_word[{pick, 4'd0} +: 16];
+        end
+      end
+    end
+  end
+
+  assign share_coef = coef[0];
+
+  // multiply in two halves; the high product is a multiple of 256, so only the low one is rounded
+  logic [31:0] term [UNITS];
+
+  if (BORROWS) begin : g_borrow
+    assign term[0]    = partner_term;
+    assign share_term = '0;
+  end else begin : g_multiply
+    logic [15:0] diff;
+    logic [15:0] diff_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        diff      <= '0;
+        diff_late <= '0;
+      end else begin
+        if (diff_load) begin
+          diff <= diff_in;
+        end
+        diff_late <= diff;
+      end
+    end
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_lane
+      logic [15:0] lane_diff;
+      logic [15:0] lane_coef;
+      logic signed [24:0] low_product;
+      logic [18:0] low;
+      logic [23:0] high;
+      logic [31:0] lane_term;
+
+      // the second lane at eight lanes runs one cycle behind the first
+      assign lane_diff = (u == 0) ? diff : diff_late;
+      assign lane_coef = (LENDS && !coef_valid[0]) ? partner_coef : coef[u];
+
+      assign low_product = 25'($signed(lane_diff) * $signed({1'b0, lane_coef[7:0]})) + 25'd32;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          low       <= '0;
+          high      <= '0;
+          lane_term <= '0;
+        end else begin
+          low       <= 19'(low_product >>> 6);
+          high      <= 24'($signed(lane_diff) * $signed(lane_coef[15:8]));
+          lane_term <= {{6{high[23]}}, high, 2'd0} + {{13{low[18]}}, low};
+        end
+      end
+
+      assign term[u] = lane_term;
+    end
+
+    assign share_term = term[0];
+  end
+
+  // enables registered for the clock gates, two cycles after the coefficient
+  logic        mult_valid [UNITS];
+  logic [3:0]  mult_corrector [UNITS];
+  logic        mult_first [UNITS];
+  logic [15:0] write_enable;
+  logic [31:0] sum [UNITS];
+  logic [31:0] accumulator [16];
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_track
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mult_valid[u]     <= 1'b0;
+        mult_corrector[u] <= '0;
+        mult_first[u]     <= 1'b0;
+      end else begin
+        mult_valid[u]     <= coef_valid[u];
+        mult_corrector[u] <= coef_corrector[u];
+        mult_first[u]     <= coef_first[u];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_enable
+    localparam int OWNER = (UNITS == 2) ? (j / 4) % 2 : 0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_enable[j] <= 1'b0;
+      end else begin
+        write_enable[j] <= mult_valid[OWNER] && mult_corrector[OWNER] == 4'(j);
+      end
+    end
+  end
+
+  // an accumulator is written once a beat, so its old value is read while the term is formed
+  for (genvar u = 0; u < UNITS; u++) begin : g_add
+    logic [3:0]  read_select;
+    logic [31:0] base;
+
+    if (UNITS == 2) begin : g_half
+      assign read_select = {mult_corrector[u][3], 1'(u), mult_corrector[u][1:0]};
+    end else begin : g_full
+      assign read_select = mult_corrector[u];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base <= '0;
+      end else begin
+        base <= mult_first[u] ? '0 : accumulator[read_select];
+      end
+    end
+
+    assign sum[u] = base + term[u];
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_accumulator
+    localparam int OWNER = (UNITS == 2) ? (j / 4) % 2 : 0;
+
+    logic        gated_clk;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable[j]),
+      .scan_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= sum[OWNER];
+      end
+    end
+
+    assign accumulator[j] = value;
+  end
+
+  // gather read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_value <= '0;
+    end else begin
+      gather_value <= accumulator[gather_select];
+    end
+  end
+
+endmodule
