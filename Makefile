@@ -1,6 +1,6 @@
 BUILD ?= build/fofb
 NUM_THREADS ?= 4
-LANES ?= 4
+LANES ?= 2
 CLK_CORE_PERIOD ?= 8.333
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -93,3 +93,32 @@ cell-counts:
 
 clean:
 	rm -rf $(BUILD)
+
+# four-state simulation of the RTL, and a start without reset that it must reject
+check-four-state:
+	scripts/four_state.sh
+
+test-check-four-state:
+	@if scripts/four_state.sh +skip_reset=1 > $(BUILD)/four_state_no_reset.log 2>&1; then \
+	  echo "the four-state check passed a start without reset"; exit 1; \
+	else grep "FOUR-STATE FAIL" $(BUILD)/four_state_no_reset.log; echo "the four-state check rejected a start without reset, as expected"; fi
+
+# sign-off checks that CI runs, each into its own folder
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/fofb.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/function
+
+signoff-early: $(BUILD)/place.odb
+	signoff run signoff/fofb.toml -j $(NUM_THREADS) --early $(BUILD)/place.odb --out build/signoff/early
+
+ci: signoff-function check-four-state test-check-four-state place check-floorplan test-check-floorplan check-modes signoff-early
+
+.PHONY: check-four-state test-check-four-state signoff-function signoff-early ci
+
+# placed timing at the tighter period that the ECO needs, memory read captures aside
+TARGET_PERIOD ?= 7.0
+target-report: $(BUILD)/place.odb
+	TARGET_PERIOD=$(TARGET_PERIOD) $(OPENROAD) -exit -no_init -no_splash flow/target.tcl
+
+.PHONY: target-report

@@ -43,7 +43,7 @@ Stages
      - ``place.png``
      - picture of the placed layout, drawn by KLayout from a DEF
 
-``NUM_THREADS`` (4 by default) sets the threads of every tool, ``LANES`` (4)
+``NUM_THREADS`` (4 by default) sets the threads of every tool, ``LANES`` (2)
 the top-level parameter and ``CLK_CORE_PERIOD`` (8.333) the core period of
 synthesis and of the constraints that the flow reads. ``make cell-counts`` synthesises the design at 2, 4
 and 8 lanes into ``build/fofb/lanesN``. A stage is redone only when the content

@@ -41,7 +41,7 @@ proc corner_libs {corner} {
 }
 
 # synthesis
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 set clk_core_period [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 8.333}]
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set synth_dont_use [concat $dont_use {

@@ -84,9 +84,10 @@ module four_state_tb;
     ingress_data = {2'b10, 16'd0, 14'h3C12, 32'd0};
     ingress_valid = 1'b1;
     repeat (200) begin
-      @(negedge clk_core);
+      @(posedge clk_core);
       if (ingress_ready)
-        ingress_valid = 1'b0;
+        ingress_valid <= 1'b0;
+      @(negedge clk_core);
       check_outputs();
     end
 
