@@ -16,6 +16,7 @@
     "rtl/control.sv",
     "rtl/pipelined_multiplier.sv",
     "rtl/prefix_adder.sv",
+    "rtl/lane_multiplier.sv",
     "rtl/compensator_plane.sv",
     "rtl/compensator.sv",
     "rtl/projection.sv",

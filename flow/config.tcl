@@ -43,6 +43,10 @@ proc corner_libs {corner} {
 # synthesis
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 set clk_core_period [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 8.333}]
+
+# Logic is mapped for 7.0 ns, the placed target of every path but the memory
+# reads, so that the 125 MHz ECO has little left to repair.
+set synth_delay_target 7.0
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set synth_dont_use [concat $dont_use {
   sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
@@ -51,8 +55,8 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
-set die_width 3500.0
-set die_height 1000.0
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? double($::env(DIE_WIDTH)) : 3500.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? double($::env(DIE_HEIGHT)) : 1000.0}]
 set core_margin 20.0
 set site CoreSite
 set ingress_channel 150.0
@@ -72,3 +76,24 @@ set slow_chains 1
 set place_density 0.60
 set setup_margin 0.0
 set hold_margin 0.03
+
+# clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, leaves included.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_hold_margin 0.05
+set cts_memory_levels 2
+
+# global route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set groute_hold_margin 0.03
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set antenna_rounds 3
+
+# final
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,7 +15,7 @@ view.load_layout("@DEF@", options, True)
 view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
-view.save_image("@PNG@", 2800, 820)
+view.save_image("@PNG@", 1400, 410)
 }]
 close $script
 exec klayout -zz -r $build/image.py

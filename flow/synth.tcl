@@ -34,7 +34,7 @@ close $script
 set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell sg13g2_buf_4\nset_load 10.0"
 close $constr
-abc -script $out/abc.script -constr $out/abc.constr -D [expr {round($clk_core_period * 1000)}] \
+abc -script $out/abc.script -constr $out/abc.constr -D [expr {round(min($clk_core_period, $synth_delay_target) * 1000)}] \
   {*}$lib_args {*}$dont_use_args
 
 splitnets

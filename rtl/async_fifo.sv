@@ -78,8 +78,9 @@ module async_fifo (
   end
 
   // write side control
-  assign wr_full        = wr_stop | (wr_gray == {~wr_peer_gray[3:2], wr_peer_gray[1:0]});
-  assign wr_stopped     = wr_stop;
+  // the synchronized request stops transfers on its own edge, ahead of wr_stop
+  assign wr_stopped     = wr_stop | ~wr_run;
+  assign wr_full        = wr_stopped | (wr_gray == {~wr_peer_gray[3:2], wr_peer_gray[1:0]});
   assign wr_push        = wr_en & ~wr_full;
   assign wr_binary_next = wr_binary + 4'd1;
 
@@ -111,8 +112,8 @@ module async_fifo (
   end
 
   // read side control
-  assign rd_empty       = rd_stop | (rd_gray == rd_peer_gray);
-  assign rd_stopped     = rd_stop;
+  assign rd_stopped     = rd_stop | ~rd_run;
+  assign rd_empty       = rd_stopped | (rd_gray == rd_peer_gray);
   assign rd_pop         = rd_en & ~rd_empty;
   assign rd_binary_next = rd_binary + 4'd1;
   assign rd_data        = storage[rd_binary[2:0]];

@@ -69,9 +69,16 @@ module bank_group #(
     end else if (LANES == 4) begin : g_fetch_single
       assign fetch      = now_active && now_step[1:0] == 2'd0;
       assign fetch_word = now_step[3:2];
-    end else begin : g_fetch_halves
-      assign fetch      = now_active && now_step[1:0] == 2'd0 && now_step[4] == UPPER;
+    end else if (!UPPER) begin : g_fetch_lower
+      assign fetch      = now_active && now_step[1:0] == 2'd0 && !now_step[4];
       assign fetch_word = now_step[3:2];
+    end else begin : g_fetch_upper
+      logic [STEP_BITS-1:0] next_step;
+
+      // one cycle early, since the lending lane registers the coefficient again
+      assign next_step  = now_step + 1'b1;
+      assign fetch      = now_active && next_step[1:0] == 2'd0 && next_step[4];
+      assign fetch_word = next_step[3:2];
     end
   endgenerate
 
@@ -215,6 +222,21 @@ module bank_group #(
           coef[u] <= rest[15:0];
         end
       end
+    end else if (LENDS) begin : g_lend
+      logic [1:0] pick;
+
+      assign pick = own_arrive ? 2'd0 : slot;
+
+      // the upper group's coefficients fill the cycles between this group's own
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          coef[u] <= '0;
+        end else if (own_arrive || busy) begin
+          coef[u] <= bank_word[{pick, 4'd0} +: 16];
+        end else begin
+          coef[u] <= partner_coef;
+        end
+      end
     end else begin : g_direct
       logic [1:0] pick;
 
@@ -232,7 +254,7 @@ module bank_group #(
 
   assign share_coef = coef[0];
 
-  // multiply in two halves; the high product is a multiple of 256, so only the low one is rounded
+  // products
   logic [31:0] term [UNITS];
 
   if (BORROWS) begin : g_borrow
@@ -255,28 +277,23 @@ module bank_group #(
     end
 
     for (genvar u = 0; u < UNITS; u++) begin : g_lane
-      logic [15:0] lane_diff;
-      logic [15:0] lane_coef;
-      logic signed [24:0] low_product;
-      logic [18:0] low;
-      logic [23:0] high;
+      logic [31:0] lane_next;
       logic [31:0] lane_term;
 
       // the second lane at eight lanes runs one cycle behind the first
-      assign lane_diff = (u == 0) ? diff : diff_late;
-      assign lane_coef = (LENDS && !coef_valid[0]) ? partner_coef : coef[u];
-
-      assign low_product = 25'($signed(lane_diff) * $signed({1'b0, lane_coef[7:0]})) + 25'd32;
+      lane_multiplier u_multiplier (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .diff  ((u == 0) ? diff : diff_late),
+        .coef  (coef[u]),
+        .term  (lane_next)
+      );
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          low       <= '0;
-          high      <= '0;
           lane_term <= '0;
         end else begin
-          low       <= 19'(low_product >>> 6);
-          high      <= 24'($signed(lane_diff) * $signed(lane_coef[15:8]));
-          lane_term <= {{6{high[23]}}, high, 2'd0} + {{13{low[18]}}, low};
+          lane_term <= lane_next;
         end
       end
 
@@ -295,15 +312,38 @@ module bank_group #(
   logic [31:0] accumulator [16];
 
   for (genvar u = 0; u < UNITS; u++) begin : g_track
+    logic       track_valid;
+    logic [3:0] track_corrector;
+    logic       track_first;
+
+    // a borrowed coefficient is fetched one cycle early, so its tracking waits a cycle
+    if (BORROWS) begin : g_wait
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          track_valid     <= 1'b0;
+          track_corrector <= '0;
+          track_first     <= 1'b0;
+        end else begin
+          track_valid     <= coef_valid[u];
+          track_corrector <= coef_corrector[u];
+          track_first     <= coef_first[u];
+        end
+      end
+    end else begin : g_now
+      assign track_valid     = coef_valid[u];
+      assign track_corrector = coef_corrector[u];
+      assign track_first     = coef_first[u];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mult_valid[u]     <= 1'b0;
         mult_corrector[u] <= '0;
         mult_first[u]     <= 1'b0;
       end else begin
-        mult_valid[u]     <= coef_valid[u];
-        mult_corrector[u] <= coef_corrector[u];
-        mult_first[u]     <= coef_first[u];
+        mult_valid[u]     <= track_valid;
+        mult_corrector[u] <= track_corrector;
+        mult_first[u]     <= track_first;
       end
     end
   end
@@ -339,7 +379,14 @@ module bank_group #(
       end
     end
 
-    assign sum[u] = base + term[u];
+    prefix_adder #(
+      .WIDTH (32)
+    ) u_adder (
+      .a        (base),
+      .b        (term[u]),
+      .carry_in (1'b0),
+      .sum      (sum[u])
+    );
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_accumulator

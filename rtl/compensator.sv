@@ -40,6 +40,7 @@ module compensator (
   logic                       pass_accept;
   logic                       pair_start;
   logic [1:0]                 phase;
+  logic [1:0]                 phase_next;
   logic [5:0]                 next_pair;
   logic [3:0]                 in_flight;
   logic                       credit;
@@ -47,6 +48,7 @@ module compensator (
   logic                       read_parity;
   logic                       write_parity;
   logic                       last_write;
+  logic                       last_staged;
   logic                       pass_done;
   logic [SLOTS-1:0]           slot_valid;
   logic [SLOTS-1:0][4:0]      slot_pair;
@@ -56,8 +58,9 @@ module compensator (
   logic                       pass_read_state;
   logic                       pass_write_iw;
   logic                       pass_write_state;
-  logic                       pass_access;
+  logic                       pass_port;
   logic [7:0]                 pass_address;
+  logic [1:0]                 pass_zero;
   logic [1:0]                 read_slot;
   logic [1:0]                 write_slot;
 
@@ -67,6 +70,10 @@ module compensator (
   logic [1:0][PAIRS-1:0]      cleared_window1;
 
   // configuration and sum accesses
+  logic                       request_write;
+  logic                       request_read;
+  logic [13:0]                request_address;
+  logic [15:0]                request_wdata;
   logic                       cfg_hit;
   logic                       cfg_access;
   logic                       cfg_plane;
@@ -78,13 +85,11 @@ module compensator (
   logic [63:0]                cfg_mask;
   logic [7:0]                 sum_address;
   logic                       sum_cleared;
-  logic [2:0]                 cfg_pending;
-  logic [2:0]                 cfg_pending_plane;
-  logic [2:0][1:0]            cfg_pending_slot;
-  logic [2:0]                 cfg_pending_cleared;
-  logic [2:0]                 sum_pending;
-  logic [2:0]                 sum_pending_plane;
-  logic [2:0]                 sum_pending_cleared;
+  logic [4:0]                 cfg_pending;
+  logic [4:0]                 cfg_pending_plane;
+  logic [4:0][1:0]            cfg_pending_slot;
+  logic [4:0]                 sum_pending;
+  logic [4:0]                 sum_pending_plane;
   logic [63:0]                cfg_read_word;
   logic [31:0]                sum_read_word;
 
@@ -94,12 +99,19 @@ module compensator (
   logic [1:0][7:0]            hist_address;
   logic [1:0][63:0]           hist_wdata;
   logic [1:0][63:0]           hist_wmask;
+  logic [1:0]                 hist_zero;
   logic [1:0][63:0]           hist_rdata;
-  logic [1:0]                 iw_cleared;
-  logic [1:0]                 state_cleared;
+  logic [1:0][63:0]           hist_data;
   logic [1:0][23:0]           setpoint;
-  logic [1:0][63:0]           iw_word;
-  logic [1:0][63:0]           state_word;
+  logic [1:0][63:0]           write_word;
+
+  // staged port requests and returning reads
+  logic [1:0]                 stage_write;
+  logic [1:0][7:0]            stage_address;
+  logic [1:0][63:0]           stage_wdata;
+  logic [1:0][63:0]           stage_wmask;
+  logic [1:0][3:0]            read_pending;
+  logic [1:0][3:0]            zero_pending;
   logic [1:0][6:0][15:0]      gain;
   logic [1:0][31:0]           gather_value;
 
@@ -120,15 +132,18 @@ module compensator (
   assign gather_request = pair_start;
   assign gather_index   = next_pair[4:0];
 
+  assign phase_next = (pass_busy | pass_accept) ? phase + 2'd1 : 2'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_busy  <= 1'b0;
-      phase      <= 2'd0;
-      next_pair  <= '0;
-      in_flight  <= '0;
-      slot_valid <= '0;
-      slot_pair  <= '0;
-      pass_done  <= 1'b0;
+      pass_busy   <= 1'b0;
+      phase       <= 2'd0;
+      next_pair   <= '0;
+      in_flight   <= '0;
+      slot_valid  <= '0;
+      slot_pair   <= '0;
+      last_staged <= 1'b0;
+      pass_done   <= 1'b0;
     end else begin
       if (pass_accept) begin
         pass_busy <= 1'b1;
@@ -136,11 +151,7 @@ module compensator (
         pass_busy <= 1'b0;
       end
 
-      if (pass_busy || pass_accept) begin
-        phase <= phase + 2'd1;
-      end else begin
-        phase <= 2'd0;
-      end
+      phase <= phase_next;
 
       if (pass_done) begin
         next_pair <= '0;
@@ -155,41 +166,49 @@ module compensator (
         slot_pair  <= {slot_pair[SLOTS-2:0], next_pair[4:0]};
       end
 
-      pass_done <= last_write;
+      last_staged <= last_write;
+      pass_done   <= last_staged;
     end
   end
 
-  // fixed port schedule, each pair reads twice and writes twice in its four cycles
-  assign pass_read_iw     = (phase == 2'd2) & slot_valid[0];
-  assign pass_read_state  = (phase == 2'd0) & slot_valid[1];
-  assign pass_write_iw    = (phase == 2'd1) & slot_valid[3];
+  // Fixed port schedule, each pair reads twice and writes twice in its four
+  // cycles. A read returns five cycles after it is issued here, through the
+  // staging and return registers on either side of the memory.
+  assign pass_read_iw     = pair_start;
+  assign pass_read_state  = (phase == 2'd1) & slot_valid[1];
+  assign pass_write_iw    = (phase == 2'd2) & slot_valid[3];
   assign pass_write_state = (phase == 2'd3) & slot_valid[4];
-  assign pass_access      = pass_read_iw | pass_read_state | pass_write_iw | pass_write_state;
   assign last_write       = pass_write_state & (slot_pair[4] == 5'(PAIRS - 1));
 
   assign read_slot  = read_parity ? 2'd2 : 2'd1;
   assign write_slot = write_parity ? 2'd2 : 2'd1;
 
+  // writes are decoded first, to keep the pair start off the cleared flags
   always_comb begin
-    pass_address = {1'b0, slot_pair[4], 2'd0};
-    if (pass_read_iw) begin
-      pass_address = {1'b0, slot_pair[0], read_slot};
+    pass_address = {1'b0, next_pair[4:0], read_slot};
+    if (pass_write_iw) begin
+      pass_address = {1'b0, slot_pair[3], write_slot};
+    end else if (pass_write_state) begin
+      pass_address = {1'b0, slot_pair[4], 2'd0};
     end else if (pass_read_state) begin
       pass_address = {1'b0, slot_pair[1], 2'd0};
-    end else if (pass_write_iw) begin
-      pass_address = {1'b0, slot_pair[3], write_slot};
     end
   end
 
-  // setpoints leave as k, then 32 + k
-  always_comb begin
-    setpoint_valid = 1'b0;
-    setpoint_word  = {2'b00, 1'b1, slot_pair[3], setpoint[1]};
-    if (phase == 2'd0) begin
-      setpoint_valid = slot_valid[2];
-      setpoint_word  = {2'b00, 1'b0, slot_pair[2], setpoint[0]};
-    end else if (phase == 2'd1) begin
-      setpoint_valid = slot_valid[3];
+  // setpoints leave as k, then 32 + k, through a register toward the queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setpoint_valid <= 1'b0;
+      setpoint_word  <= '0;
+    end else begin
+      setpoint_valid <= 1'b0;
+      setpoint_word  <= {2'b00, 1'b1, slot_pair[3], setpoint[1]};
+      if (phase == 2'd0) begin
+        setpoint_valid <= slot_valid[2];
+        setpoint_word  <= {2'b00, 1'b0, slot_pair[2], setpoint[0]};
+      end else if (phase == 2'd1) begin
+        setpoint_valid <= slot_valid[3];
+      end
     end
   end
 
@@ -215,12 +234,28 @@ module compensator (
     end
   end
 
+  // configuration accesses, registered on arrival because the ingress lies
+  // at the far side of the band
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write   <= 1'b0;
+      request_read    <= 1'b0;
+      request_address <= '0;
+      request_wdata   <= '0;
+    end else begin
+      request_write   <= cfg_write;
+      request_read    <= cfg_read;
+      request_address <= cfg_address;
+      request_wdata   <= cfg_wdata;
+    end
+  end
+
   // configuration decode
-  assign cfg_hit     = (cfg_address[13:11] == 3'b110);
-  assign cfg_access  = cfg_hit & (cfg_write | cfg_read);
-  assign cfg_plane   = cfg_address[10];
-  assign cfg_word    = cfg_address[9:2];
-  assign cfg_slot    = cfg_address[1:0];
+  assign cfg_hit     = (request_address[13:11] == 3'b110);
+  assign cfg_access  = cfg_hit & (request_write | request_read);
+  assign cfg_plane   = request_address[10];
+  assign cfg_word    = request_address[9:2];
+  assign cfg_slot    = request_address[1:0];
   assign cfg_marked  = ~cfg_word[7] & (cfg_word[1:0] != 2'd3);
 
   always_comb begin
@@ -232,34 +267,49 @@ module compensator (
   end
 
   // a write to a cleared word zeros the other three slots
-  assign cfg_data = 64'(cfg_wdata) << {cfg_slot, 4'd0};
+  assign cfg_data = 64'(request_wdata) << {cfg_slot, 4'd0};
   assign cfg_mask = cfg_cleared ? '1 : (64'hffff << {cfg_slot, 4'd0});
 
-  // projection reads the ended window when the port is free
-  assign sum_grant   = sum_request & ~pass_access & ~cfg_access;
+  // The projection reads the ended window only between passes, which keeps
+  // the pass schedule out of the grant path.
+  assign sum_grant   = sum_request & ~pass_port & ~cfg_access;
   assign sum_address = {1'b0, sum_index, ended_parity ? 2'd2 : 2'd1};
   assign sum_cleared = ended_parity ? cleared_window1[sum_plane][sum_index] : cleared_window0[sum_plane][sum_index];
 
   // the pass has the port first, then configuration, then the projection
+  // a cleared word is zeroed as it returns
+  for (genvar plane = 0; plane < 2; plane++) begin : g_zero
+    assign pass_zero[plane] = pass_read_iw ? (read_parity ? cleared_window1[plane][next_pair[4:0]] : cleared_window0[plane][next_pair[4:0]])
+                                           : cleared_state[plane][slot_pair[1]];
+  end
+
+  // The pass has the port from its start to its end, then configuration, then
+  // the projection. Configuration accesses never fall in that window, so the
+  // select needs no decode of the pass schedule.
+  assign pass_port = pass_busy | pass_start;
+
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
       hist_read[plane]    = 1'b0;
       hist_write[plane]   = 1'b0;
       hist_address[plane] = pass_address;
-      hist_wdata[plane]   = pass_write_iw ? iw_word[plane] : state_word[plane];
+      hist_wdata[plane]   = write_word[plane];
       hist_wmask[plane]   = '1;
-      if (pass_access) begin
+      hist_zero[plane]    = pass_zero[plane];
+      if (pass_port) begin
         hist_read[plane]  = pass_read_iw | pass_read_state;
         hist_write[plane] = pass_write_iw | pass_write_state;
       end else if (cfg_access) begin
-        hist_read[plane]    = cfg_read & (cfg_plane == 1'(plane));
-        hist_write[plane]   = cfg_write & (cfg_plane == 1'(plane));
+        hist_read[plane]    = request_read & (cfg_plane == 1'(plane));
+        hist_write[plane]   = request_write & (cfg_plane == 1'(plane));
         hist_address[plane] = cfg_word;
         hist_wdata[plane]   = cfg_data;
         hist_wmask[plane]   = cfg_mask;
+        hist_zero[plane]    = cfg_cleared;
       end else begin
         hist_read[plane]    = sum_grant & (sum_plane == 1'(plane));
         hist_address[plane] = sum_address;
+        hist_zero[plane]    = sum_cleared;
       end
     end
   end
@@ -287,81 +337,91 @@ module compensator (
   end
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_plane
-    assign iw_cleared[plane]    = read_parity ? cleared_window1[plane][slot_pair[1]] : cleared_window0[plane][slot_pair[1]];
-
-    // looked up a cycle early to keep the flag mux off the setpoint path
+    // The memories lie far from the datapath, so every request is staged
+    // once before the wrapper's pin registers and every read word once after
+    // its capture register.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        state_cleared[plane] <= 1'b1;
+        read_pending[plane] <= '0;
+        zero_pending[plane] <= '0;
+        stage_write[plane]  <= 1'b0;
       end else begin
-        state_cleared[plane] <= cleared_state[plane][slot_pair[2]];
+        read_pending[plane] <= {read_pending[plane][2:0], hist_read[plane]};
+        zero_pending[plane] <= {zero_pending[plane][2:0], hist_zero[plane]};
+        stage_write[plane]  <= hist_write[plane];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_address[plane] <= hist_address[plane];
+      stage_wdata[plane]   <= hist_wdata[plane];
+      stage_wmask[plane]   <= hist_wmask[plane];
     end
 
     sram_256x64 u_hist (
       .clk     (clk),
       .rst_n   (rst_n),
-      .read    (hist_read[plane]),
-      .write   (hist_write[plane]),
-      .address (hist_address[plane]),
-      .wdata   (hist_wdata[plane]),
-      .wmask   (hist_wmask[plane]),
+      .read    (read_pending[plane][0]),
+      .write   (stage_write[plane]),
+      .address (stage_address[plane]),
+      .wdata   (stage_wdata[plane]),
+      .wmask   (stage_wmask[plane]),
       .rdata   (hist_rdata[plane])
     );
 
+    always_ff @(posedge clk) begin
+      if (read_pending[plane][3]) begin
+        hist_data[plane] <= zero_pending[plane][3] ? '0 : hist_rdata[plane];
+      end
+    end
+
     compensator_plane u_plane (
-      .clk           (clk),
-      .scan_enable   (scan_enable),
-      .enable        (pass_busy),
-      .phase         (phase),
-      .first_sample  (first_sample),
-      .gain          (gain[plane]),
-      .gather_valid  (gather_valid),
-      .gather_value  (gather_value[plane]),
-      .hist_rdata    (hist_rdata[plane]),
-      .iw_cleared    (iw_cleared[plane]),
-      .state_cleared (state_cleared[plane]),
-      .setpoint      (setpoint[plane]),
-      .iw_word       (iw_word[plane]),
-      .state_word    (state_word[plane])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_enable  (scan_enable),
+      .enable       (pass_busy),
+      .phase_next   (phase_next),
+      .first_sample (first_sample),
+      .gain         (gain[plane]),
+      .gather_valid (gather_valid),
+      .gather_value (gather_value[plane]),
+      .hist_data    (hist_data[plane]),
+      .setpoint     (setpoint[plane]),
+      .write_word   (write_word[plane])
     );
   end
 
-  // read answers, three cycles after the request
-  assign cfg_read_word = cfg_pending_plane[2] ? hist_rdata[1] : hist_rdata[0];
-  assign sum_read_word = sum_pending_plane[2] ? hist_rdata[1][31:0] : hist_rdata[0][31:0];
+  // read answers, six cycles after the configuration bus and five after the port
+  assign cfg_read_word = cfg_pending_plane[4] ? hist_data[1] : hist_data[0];
+  assign sum_read_word = sum_pending_plane[4] ? hist_data[1][31:0] : hist_data[0][31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_pending         <= '0;
-      cfg_pending_plane   <= '0;
-      cfg_pending_slot    <= '0;
-      cfg_pending_cleared <= '0;
-      sum_pending         <= '0;
-      sum_pending_plane   <= '0;
-      sum_pending_cleared <= '0;
-      cfg_rvalid          <= 1'b0;
-      cfg_rdata           <= '0;
-      sum_valid           <= 1'b0;
-      sum_value           <= '0;
+      cfg_pending       <= '0;
+      cfg_pending_plane <= '0;
+      cfg_pending_slot  <= '0;
+      sum_pending       <= '0;
+      sum_pending_plane <= '0;
+      cfg_rvalid        <= 1'b0;
+      cfg_rdata         <= '0;
+      sum_valid         <= 1'b0;
+      sum_value         <= '0;
     end else begin
-      cfg_pending         <= {cfg_pending[1:0], cfg_read & cfg_hit & ~pass_access};
-      cfg_pending_plane   <= {cfg_pending_plane[1:0], cfg_plane};
-      cfg_pending_slot    <= {cfg_pending_slot[1:0], cfg_slot};
-      cfg_pending_cleared <= {cfg_pending_cleared[1:0], cfg_cleared};
-      sum_pending         <= {sum_pending[1:0], sum_grant};
-      sum_pending_plane   <= {sum_pending_plane[1:0], sum_plane};
-      sum_pending_cleared <= {sum_pending_cleared[1:0], sum_cleared};
+      cfg_pending       <= {cfg_pending[3:0], request_read & cfg_hit & ~pass_port};
+      cfg_pending_plane <= {cfg_pending_plane[3:0], cfg_plane};
+      cfg_pending_slot  <= {cfg_pending_slot[3:0], cfg_slot};
+      sum_pending       <= {sum_pending[3:0], sum_grant};
+      sum_pending_plane <= {sum_pending_plane[3:0], sum_plane};
 
-      cfg_rvalid <= cfg_pending[2];
+      cfg_rvalid <= cfg_pending[4];
       cfg_rdata  <= '0;
-      if (cfg_pending[2] && !cfg_pending_cleared[2]) begin
-        cfg_rdata <= cfg_read_word[{cfg_pending_slot[2], 4'd0} +: 16];
+      if (cfg_pending[4]) begin
+        cfg_rdata <= cfg_read_word[{cfg_pending_slot[4], 4'd0} +: 16];
       end
 
-      sum_valid <= sum_pending[2];
+      sum_valid <= sum_pending[4];
       sum_value <= '0;
-      if (sum_pending[2] && !sum_pending_cleared[2]) begin
+      if (sum_pending[4]) begin
         sum_value <= sum_read_word;
       end
     end

@@ -1,18 +1,16 @@
 module compensator_plane (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               scan_enable,
   input  logic               enable,
-  input  logic [1:0]         phase,
+  input  logic [1:0]         phase_next,
   input  logic               first_sample,
   input  logic [6:0][15:0]   gain,
   input  logic               gather_valid,
   input  logic [31:0]        gather_value,
-  input  logic [63:0]        hist_rdata,
-  input  logic               iw_cleared,
-  input  logic               state_cleared,
+  input  logic [63:0]        hist_data,
   output logic signed [23:0] setpoint,
-  output logic [63:0]        iw_word,
-  output logic [63:0]        state_word
+  output logic [63:0]        write_word
 );
 
   // gain order of the register map
@@ -50,18 +48,56 @@ module compensator_plane (
     .gated_clk   (gated_clk)
   );
 
+  // One-hot phase, one copy for each group of loads. The copies are kept
+  // apart so that synthesis does not merge them back into one wide net.
+  logic [3:0] phase_hot;
+  logic [3:1] hot_a;
+  logic [3:1] hot_b;
+  logic [3:1] hot_pi;
+  logic [3:2] hot_iir;
+  logic [1:0] hot_state;
+  logic       hot_write;
+  logic       hot_addend_a;
+  logic       hot_addend_b;
+
+  assign phase_hot = 4'b0001 << phase_next;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hot_a        <= 3'b000;
+      hot_b        <= 3'b000;
+      hot_pi       <= 3'b000;
+      hot_iir      <= 2'b00;
+      hot_state    <= 2'b01;
+      hot_write    <= 1'b0;
+      hot_addend_a <= 1'b0;
+      hot_addend_b <= 1'b1;
+    end else begin
+      hot_a        <= phase_hot[3:1];
+      hot_b        <= phase_hot[3:1];
+      hot_pi       <= phase_hot[3:1];
+      hot_iir      <= phase_hot[3:2];
+      hot_state    <= phase_hot[1:0];
+      hot_write    <= phase_hot[2];
+      hot_addend_a <= phase_hot[1] | phase_hot[2];
+      hot_addend_b <= phase_hot[0];
+    end
+  end
+
   // multipliers
   logic signed [31:0] operand_a;
   logic signed [15:0] gain_a;
+  logic signed [31:0] addend_a;
   logic signed [31:0] operand_b;
   logic signed [15:0] gain_b;
+  logic signed [31:0] addend_b;
   logic signed [34:0] product_a;
   logic signed [34:0] product_b;
 
   // corrector state along the pipeline
   logic signed [31:0] error_hold;
   logic signed [31:0] error;
-  logic signed [31:0] integrator;
   logic signed [31:0] window_sum;
   logic signed [31:0] window_hold;
   logic signed [31:0] integrator_new;
@@ -69,25 +105,22 @@ module compensator_plane (
   logic signed [34:0] proportional_hold;
   logic signed [31:0] pi_out;
   logic signed [31:0] iir_out;
-  logic signed [31:0] state1;
   logic signed [31:0] state2;
   logic signed [34:0] b2_hold;
-  logic signed [36:0] state1_partial;
+  logic signed [34:0] state1_partial;
   logic signed [31:0] window_new;
-  logic signed [31:0] state1_new;
-  logic signed [31:0] state2_new;
-
-  // adder results
-  logic signed [36:0] integrator_sum;
-  logic signed [36:0] pi_sum;
-  logic signed [36:0] iir_sum;
-  logic signed [36:0] window_next;
-  logic signed [36:0] partial_sum;
   logic signed [36:0] state1_sum;
   logic signed [36:0] state2_sum;
+  logic signed [36:0] state1_total;
+  logic signed [36:0] state2_total;
+  logic [63:0]        iw_word;
+  logic [63:0]        state_word;
 
-  assign error  = gather_valid ? gather_value : error_hold;
-  assign state1 = state_cleared ? 32'sd0 : hist_rdata[63:32];
+  // adder results
+  logic signed [36:0] pi_sum;
+  logic signed [36:0] window_next;
+
+  assign error = gather_valid ? gather_value : error_hold;
 
   always_ff @(posedge gated_clk) begin
     if (gather_valid) begin
@@ -97,33 +130,40 @@ module compensator_plane (
 
   // operand selection, one corrector every four cycles
   always_ff @(posedge gated_clk) begin
-    case (phase)
-      2'd3: begin
-        operand_a <= error;
-        gain_a    <= gain[KI];
-        operand_b <= error;
-        gain_b    <= gain[KP];
-      end
-      2'd0: begin
-        operand_a <= pi_out;
-        gain_a    <= gain[B0];
-      end
-      2'd1: begin
-        operand_a <= iir_out;
-        gain_a    <= gain[A1];
-        operand_b <= iir_out;
-        gain_b    <= gain[A2];
-      end
-      default: begin
-        operand_a <= pi_out;
-        gain_a    <= gain[B2];
-        operand_b <= pi_out;
-        gain_b    <= gain[B1];
-      end
-    endcase
+    if (hot_a[3]) begin
+      operand_a <= error;
+      gain_a    <= gain[KI];
+    end else if (hot_a[1]) begin
+      operand_a <= iir_out;
+      gain_a    <= gain[A1];
+    end else if (hot_a[2]) begin
+      operand_a <= pi_out;
+      gain_a    <= gain[B2];
+    end else begin
+      operand_a <= pi_out;
+      gain_a    <= gain[B0];
+    end
   end
 
-  // scaled products m(a, g), rounded by the constant added in the multiplier
+  always_ff @(posedge gated_clk) begin
+    if (hot_b[3]) begin
+      operand_b <= error;
+      gain_b    <= gain[KP];
+    end else if (hot_b[1]) begin
+      operand_b <= iir_out;
+      gain_b    <= gain[A2];
+    end else if (hot_b[2]) begin
+      operand_b <= pi_out;
+      gain_b    <= gain[B1];
+    end
+  end
+
+  // A state word is added inside the multiplier, where it costs one carry-save
+  // level: I with Ki e and s1 with b0 p in multiplier a, s2 with b1 p in b.
+  assign addend_a = hot_addend_a ? hist_data[63:32] : 32'sd0;
+  assign addend_b = hot_addend_b ? state2 : 32'sd0;
+
+  // scaled products m(a, g) plus the addend
   pipelined_multiplier #(
     .ROUND (4096),
     .SHIFT (13)
@@ -131,6 +171,7 @@ module compensator_plane (
     .clk     (gated_clk),
     .operand (operand_a),
     .gain    (gain_a),
+    .addend  (addend_a),
     .product (product_a)
   );
 
@@ -141,19 +182,11 @@ module compensator_plane (
     .clk     (gated_clk),
     .operand (operand_b),
     .gain    (gain_b),
+    .addend  (addend_b),
     .product (product_b)
   );
 
   // state sums
-  prefix_adder #(
-    .WIDTH (37)
-  ) u_integrator_add (
-    .a        (37'(integrator)),
-    .b        (37'(product_a)),
-    .carry_in (1'b0),
-    .sum      (integrator_sum)
-  );
-
   prefix_adder #(
     .WIDTH (37)
   ) u_pi_add (
@@ -161,15 +194,6 @@ module compensator_plane (
     .b        (37'(integrator_new)),
     .carry_in (1'b0),
     .sum      (pi_sum)
-  );
-
-  prefix_adder #(
-    .WIDTH (37)
-  ) u_iir_add (
-    .a        (37'(product_a)),
-    .b        (37'(state1)),
-    .carry_in (1'b0),
-    .sum      (iir_sum)
   );
 
   prefix_adder #(
@@ -183,17 +207,8 @@ module compensator_plane (
 
   prefix_adder #(
     .WIDTH (37)
-  ) u_partial_add (
-    .a        (37'(product_b)),
-    .b        (37'(state2)),
-    .carry_in (1'b0),
-    .sum      (partial_sum)
-  );
-
-  prefix_adder #(
-    .WIDTH (37)
   ) u_state1_subtract (
-    .a        (state1_partial),
+    .a        (37'(state1_partial)),
     .b        (~37'(product_a)),
     .carry_in (1'b1),
     .sum      (state1_sum)
@@ -210,46 +225,48 @@ module compensator_plane (
 
   // integrator and window word
   always_ff @(posedge gated_clk) begin
-    if (phase == 2'd1) begin
-      integrator  <= iw_cleared ? 32'sd0 : hist_rdata[63:32];
-      window_sum  <= iw_cleared ? 32'sd0 : hist_rdata[31:0];
+    if (hot_pi[1]) begin
+      window_sum  <= hist_data[31:0];
       window_hold <= window_sum;
     end
-    if (phase == 2'd2) begin
-      integrator_new    <= sat32(integrator_sum);
+    if (hot_pi[2]) begin
+      integrator_new    <= sat32(37'(product_a));
       proportional_hold <= product_b;
       integrator_hold   <= integrator_new;
     end
-    if (phase == 2'd3) begin
+    if (hot_pi[3]) begin
       pi_out <= sat32(pi_sum);
     end
   end
 
   // IIR output and setpoint
   always_ff @(posedge gated_clk) begin
-    if (phase == 2'd3) begin
-      iir_out  <= sat32(iir_sum);
-      setpoint <= sat24(iir_sum);
-      state2   <= state_cleared ? 32'sd0 : hist_rdata[31:0];
+    if (hot_iir[2]) begin
+      state2 <= hist_data[31:0];
     end
-    if (phase == 2'd0) begin
+    if (hot_iir[3]) begin
+      iir_out  <= sat32(37'(product_a));
+      setpoint <= sat24(37'(product_a));
+    end
+    if (hot_state[0]) begin
       window_new <= first_sample ? 32'(setpoint) : sat32(window_next);
     end
   end
 
-  // IIR state update
+  // IIR state update, saturated on the way to the memory
   always_ff @(posedge gated_clk) begin
-    if (phase == 2'd1) begin
+    if (hot_state[1]) begin
       b2_hold        <= product_a;
-      state1_partial <= partial_sum;
+      state1_partial <= product_b;
     end
-    if (phase == 2'd0) begin
-      state1_new <= sat32(state1_sum);
-      state2_new <= sat32(state2_sum);
+    if (hot_state[0]) begin
+      state1_total <= state1_sum;
+      state2_total <= state2_sum;
     end
   end
 
   assign iw_word    = {integrator_hold, window_new};
-  assign state_word = {state1_new, state2_new};
+  assign state_word = {sat32(state1_total), sat32(state2_total)};
+  assign write_word = hot_write ? iw_word : state_word;
 
 endmodule

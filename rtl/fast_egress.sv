@@ -20,13 +20,13 @@ module fast_egress (
   logic [3:0]             count;
   logic [3:0]             free;
 
-  logic       pop;
-  logic       push_setpoint;
-  logic       push_response;
-  logic [3:0] kept;
-  logic [3:0] setpoint_slot;
-  logic [3:0] response_slot;
-  logic [3:0] count_next;
+  logic                   pop;
+  logic                   push_response;
+  logic [1:0]             push_setpoint;
+  logic [1:0][3:0]        kept;
+  logic [1:0][3:0]        response_slot;
+  logic [1:0][3:0]        count_next;
+  logic [1:0][DEPTH-1:0][31:0] entry_next;
 
   assign fast_valid = head_valid;
   assign fast_data  = entry_data[0];
@@ -37,32 +37,40 @@ module fast_egress (
   assign resp_ready = (count < 4'd7);
 
   assign pop           = head_valid & fast_ready;
-  assign kept          = count - {3'b000, pop};
-  assign push_setpoint = setpoint_valid & (kept < 4'(DEPTH));
-  assign setpoint_slot = kept;
-  assign response_slot = kept + {3'b000, push_setpoint};
   assign push_response = resp_valid & resp_ready;
-  assign count_next    = response_slot + {3'b000, push_response};
+
+  // Both outcomes of the pop are prepared, index 1 with a pop and index 0
+  // without, so fast_ready, which arrives late, only drives the final select.
+  always_comb begin
+    for (int popped = 0; popped < 2; popped++) begin
+      kept[popped]          = count - 4'(popped);
+      push_setpoint[popped] = setpoint_valid & (kept[popped] < 4'(DEPTH));
+      response_slot[popped] = kept[popped] + {3'b000, push_setpoint[popped]};
+      count_next[popped]    = response_slot[popped] + {3'b000, push_response};
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_next[popped][i] = entry_data[i];
+        if (push_setpoint[popped] && kept[popped] == 4'(i)) begin
+          entry_next[popped][i] = setpoint_word;
+        end else if (push_response && response_slot[popped] == 4'(i)) begin
+          entry_next[popped][i] = resp_word;
+        end else if (popped == 1 && i < DEPTH - 1) begin
+          entry_next[popped][i] = entry_data[(i + 1) % DEPTH];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_data  <= '0;
-      head_valid  <= 1'b0;
-      count       <= '0;
-      free        <= 4'(DEPTH);
+      entry_data <= '0;
+      head_valid <= 1'b0;
+      count      <= '0;
+      free       <= 4'(DEPTH);
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push_setpoint && setpoint_slot == 4'(i)) begin
-          entry_data[i] <= setpoint_word;
-        end else if (push_response && response_slot == 4'(i)) begin
-          entry_data[i] <= resp_word;
-        end else if (pop && i < DEPTH - 1) begin
-          entry_data[i] <= entry_data[(i + 1) % DEPTH];
-        end
-      end
-      head_valid <= (count_next != 4'd0);
-      count      <= count_next;
-      free       <= 4'(DEPTH) - count_next;
+      entry_data <= entry_next[pop];
+      head_valid <= (count_next[pop] != 4'd0);
+      count      <= count_next[pop];
+      free       <= 4'(DEPTH) - count_next[pop];
     end
   end
 

@@ -48,19 +48,26 @@ module ingress #(
   // input register
   logic        held;
   logic [1:0]  kind;
+  // bit 47 of the index is only needed for the range check, made as the beat is taken
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [49:0] word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // frame and slot state
   logic [79:0]          seen;
+  logic [127:0]         seen_wide;
+  logic [7:0]           seen_group;
+  logic                 in_range_held;
   logic                 need_first;
   logic                 hold;
   logic [SLOT_BITS-1:0] slot_wait;
+  logic                 slot_free;
 
   // configuration state
   logic read_pending;
 
   // beat fields
-  logic [7:0] index;
+  logic [6:0] index;
   logic       good;
   logic       last;
   logic       in_range;
@@ -89,9 +96,9 @@ module ingress #(
 
   assign good     = word[48];
   assign last     = word[49];
-  assign index    = word[47:40];
-  assign in_range = index < 8'd80;
-  assign repeated = in_range && seen[index[6:0]];
+  assign index    = word[46:40];
+  assign in_range = in_range_held;
+  assign repeated = in_range_held && seen_group[index[2:0]];
 
   assign is_bpm      = held && kind == 2'b00;
   assign is_write    = held && kind == 2'b01;
@@ -100,7 +107,7 @@ module ingress #(
 
   // frame rules
   assign discard = is_bpm && waiting_first_last;
-  assign act     = is_bpm && !waiting_first_last && !hold && slot_wait == '0;
+  assign act     = is_bpm && !waiting_first_last && !hold && slot_free;
 
   always_comb begin
     send      = 1'b0;
@@ -126,7 +133,7 @@ module ingress #(
   assign beat_valid = send;
   assign beat_close = close;
   assign beat_first = need_first;
-  assign beat_index = index[6:0];
+  assign beat_index = index;
   assign beat_x     = word[31:16];
   assign beat_y     = word[15:0];
 
@@ -138,18 +145,32 @@ module ingress #(
   assign consume = discard || is_reserved || (act && !keep_beat) || write_issue || read_done;
   assign accept  = ingress_valid && ingress_ready;
 
+  // The seen mask cannot change while no beat is held, so its group of eight
+  // is looked up as the beat is taken, and cleared if the beat closes the frame
+  // and stays for the next one.
+  assign seen_wide = {48'd0, seen};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 1'b0;
-      kind <= '0;
-      word <= '0;
+      held          <= 1'b0;
+      kind          <= '0;
+      word          <= '0;
+      in_range_held <= 1'b0;
+      seen_group    <= '0;
     end else begin
       if (accept) begin
-        held <= 1'b1;
-        kind <= ingress_data[63:62];
-        word <= ingress_data[49:0];
-      end else if (consume) begin
-        held <= 1'b0;
+        held          <= 1'b1;
+        kind          <= ingress_data[63:62];
+        word          <= ingress_data[49:0];
+        in_range_held <= ingress_data[47:40] < 8'd80;
+        seen_group    <= seen_wide[{ingress_data[46:43], 3'd0} +: 8];
+      end else begin
+        if (consume) begin
+          held <= 1'b0;
+        end
+        if (close) begin
+          seen_group <= '0;
+        end
       end
     end
   end
@@ -164,10 +185,12 @@ module ingress #(
       ingress_ready <= 1'b0;
       hold          <= 1'b0;
       slot_wait     <= '0;
+      slot_free     <= 1'b1;
     end else begin
       ingress_ready <= !held_next && !hold_next && slot_wait_next <= SLOT_BITS'(1);
       hold          <= hold_next;
       slot_wait     <= slot_wait_next;
+      slot_free     <= slot_wait_next == '0;
     end
   end
 
@@ -191,7 +214,7 @@ module ingress #(
       if (close) begin
         seen <= '0;
       end else if (act && in_range) begin
-        seen[index[6:0]] <= 1'b1;
+        seen[index] <= 1'b1;
       end
     end
   end

@@ -341,6 +341,7 @@ module projection (
     .clk     (gated_clk),
     .operand (operand_sum),
     .gain    (operand_coef),
+    .addend  (32'sd0),
     .product (product)
   );
 

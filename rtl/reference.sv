@@ -41,7 +41,9 @@ module reference (
   assign golden_space   = cfg_address[13:9] == 5'b11100;
   assign golden_read    = beat_valid || (cfg_read && golden_space);
   assign golden_write   = cfg_write && golden_space;
-  assign golden_address = beat_valid ? {1'b0, beat_index} : cfg_address[8:1];
+  // select on the configuration pulses, which are registered, so that the late
+  // beat_valid only reaches the read enable
+  assign golden_address = (cfg_read || cfg_write) ? cfg_address[8:1] : {1'b0, beat_index};
   assign golden_mask    = cfg_address[0] ? 32'hffff_0000 : 32'h0000_ffff;
 
   sram_256x32 u_golden (
