@@ -35,6 +35,20 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# scan ports in the functional mode are timed against their chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# in the test modes every port is timed against clk_scan
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
