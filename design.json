@@ -65,7 +65,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=configuration",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=saturation",
+      "+test=reset_core",
+      "+test=reset_fifo"
     ]
   },
   "spec": "doc/specification.rst",
