@@ -29,7 +29,7 @@ Plan review
    * - A core reset alone resets the FIFO's write pointer from Gray 0111 to 0000 while the slow side reads it, so a stale increment can be sent twice and a held ``slow_valid`` is withdrawn without a transfer.
      - high
      - The FIFO stops whenever either reset pin is low. Each side stops on its own clock edge and clears its pointer only when the other side has stopped.
-     - run ``reset_slow`` and run ``reset_core``, with the bench's checks for double delivery and withdrawn ``slow_valid``
+     - run ``reset_fifo`` (four trials while increments flow), with the bench's checks for double delivery and withdrawn ``slow_valid``
    * - With ``slow_ready`` low across a window end, the newer window was skipped while the next window's first pass rewrote the older window's sums, so 88 of 96 increments came from a one-sample sum, uncounted.
      - medium
      - The unfinished projection is abandoned and counted when the next window ends, and the window just ended is projected.
@@ -41,19 +41,19 @@ Plan review
    * - A projection-coefficient write between frames meets the projection's reads of the same single-port memory, and the plan gave no order.
      - medium
      - Configuration is served first on the projection memories. Which increments of a running projection see the write is free, and ``STATUS`` shows a projection in progress.
-     - run ``config`` (checker accepts either value only for the affected increments)
+     - run ``configuration`` (checker accepts either value only for the affected increments, and ``STATUS`` bit 0 is read as 1)
    * - The projection and history formulas used global corrector numbers, so vertical words ran past 512.
      - low
      - The formulas use indices within the plane.
-     - run ``config`` (every memory read back through the address map)
+     - run ``configuration`` (every slot of all nine memories read back through the address map)
    * - A history read after reset returned the state from before the reset while the compensator used zero.
      - low
      - Configuration reads also return zero for a cleared word.
-     - run ``reset_core`` (history reads before the first pass)
+     - runs ``reset_core``, ``reset_fifo`` and ``configuration`` (history reads before the first pass)
    * - An asynchronous reset 0.3 ns after a write edge moved the memory enables inside their 0.85 ns hold window.
      - low
      - Registers that drive memory pins have no asynchronous reset, and their enables clear synchronously.
-     - run ``reset_write`` (coefficient read back after a reset in the write cycle)
+     - run ``reset_core`` (16 trials on matrix and projection words, the pin falling 1 to 12 cycles after the write is taken, then read back)
    * - Fixing 52% utilization on the routed database would make the placed check read about 49%.
      - low
      - 52% is measured on the placed database that CI builds, and the routed figure is recorded too.
@@ -73,11 +73,11 @@ Second review
    * - A reset of one domain, asserted asynchronously through the AND of both pins, clears the slow output register while ``clk_slow`` and its receiver run, so the receiver can sample ``slow_valid`` high with some data bits already cleared. ``rst_slow_n`` alone makes the write side read full at an arbitrary point of the ``clk_core`` cycle, where the projection samples it without a synchronizer.
      - high
      - Reset assertion is synchronized too. The AND of the pins reaches each domain through a synchronizer and stops transfers on a clock edge, and each side clears its pointer only after the other has stopped. The minimum reset length is 200 ns to cover the handshake.
-     - runs ``reset_slow`` and ``reset_core`` (assertion swept over a transfer); the structure of the synchronizers is held by sign-off's crossing check
+     - run ``reset_fifo`` (``rst_slow_n`` swept over 12 consecutive ``clk_slow`` offsets, ``slow_valid`` low by the third edge); the analog hazard itself does not show in zero-delay simulation, and the synchronizers' structure is left to sign-off's crossing check, which has not run yet
    * - ``rst_core_n`` falls just before an edge while a coefficient write is loading the memory pin registers. Upstream address registers clear asynchronously at different times, and the pin registers capture the write enable with a partly cleared address, so another coefficient is overwritten.
      - high
      - The core reset is synchronized on assertion, so every core register enters reset on one edge. The pin registers capture a whole access on that edge and their enables clear on the next.
-     - run ``reset_write``
+     - run ``reset_core`` (reset in the cycles of coefficient writes); zero-delay simulation cannot show the original race
    * - With a saturating accumulator of unshifted products, dx = 16,000 at every BPM with coefficients of +8,000 for BPMs 0 to 39 and -8,000 for 40 to 79 saturates on the 17th beat and ends at full-scale negative, against a true sum of zero.
      - high
      - Each product is rounded and shifted right by 6 before it is added, so 80 terms fit 32 bits exactly and no saturation is needed.

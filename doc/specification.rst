@@ -219,8 +219,12 @@ hold window. A_DLY is tied to 1 and the BIST inputs are held inactive.
      - reference
      - 416.64 x 118.78
 
-The history port of each plane serves the compensation pass first, then
-configuration accesses, then the projection. The projection memories serve
+The history memories lie at the west end of the south row, away from the
+compensator, so each history request and each returned word is registered once
+more between the compensator and the wrapper. A history read therefore returns
+five cycles after the request, and the pass issues its reads two cycles early
+to keep its schedule. The history port of each plane serves the compensation
+pass first, then configuration accesses, then the projection. The projection memories serve
 configuration first. A coefficient write uses the bit mask, so every
 configuration write takes one cycle of the memory.
 
@@ -255,6 +259,9 @@ b1 p, b2 p, a1 y, a2 y), which two multipliers supply in 4 cycles.
      - 2
    * - total, against the loop budget of 161
      - 149
+
+The testbench's workload run measures 149 cycles at L = 2 (``FIGURE
+loop_cycles``).
 
 The budget holds at 125 MHz, since the bound stays in cycles. A beat that
 waited in a buffer behind an earlier beat would add up to 64/L cycles for each
