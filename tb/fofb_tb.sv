@@ -657,6 +657,11 @@ module fofb_tb;
         cfg_write(hist_address(p, 4 * k + 1, 2 + k % 2), 16'($urandom));
       end
     end
+
+    // projection accesses last ahead of the window end
+    cfg_write(proj_address(1, 47, 31), random_word(20000));
+    cfg_read(proj_address(0, 0, 0));
+    cfg_read(proj_address(1, 47, 31));
     short_frames(40, 4);
     drain("second window");
     wait_slow("projection");
