@@ -104,7 +104,7 @@ test-check-four-state:
 	else grep "FOUR-STATE FAIL" $(BUILD)/four_state_no_reset.log; echo "the four-state check rejected a start without reset, as expected"; fi
 
 # sign-off checks that CI runs, each into its own folder
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/fofb.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/function
@@ -122,3 +122,95 @@ target-report: $(BUILD)/place.odb
 	TARGET_PERIOD=$(TARGET_PERIOD) $(OPENROAD) -exit -no_init -no_splash flow/target.tcl
 
 .PHONY: target-report
+
+# clock tree, routing and the final views
+.PHONY: cts groute droute final figures
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/droute.odb
+final: $(BUILD)/final.odb
+
+cts_inputs := $(BUILD)/place.odb $(common) flow/open.tcl flow/cts.tcl constraints/func.sdc
+groute_inputs := $(BUILD)/cts.odb $(common) flow/open.tcl flow/groute.tcl constraints/func.sdc
+droute_inputs := $(BUILD)/groute.odb $(common) flow/open.tcl flow/droute.tcl constraints/func.sdc
+final_inputs := $(BUILD)/droute.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
+
+$(BUILD)/cts.inputs: $(BUILD)/place.odb
+$(BUILD)/groute.inputs: $(BUILD)/cts.odb
+$(BUILD)/droute.inputs: $(BUILD)/groute.odb
+$(BUILD)/final.inputs: $(BUILD)/droute.odb
+
+# A die size from the environment joins the floorplan's signature.
+ifneq ($(DIE_WIDTH)$(DIE_HEIGHT),)
+export DIE_WIDTH DIE_HEIGHT
+floorplan_inputs += $(BUILD)/die.txt
+$(BUILD)/die.txt: FORCE | $(BUILD)
+	@echo "DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/floorplan.inputs: $(BUILD)/die.txt
+endif
+
+# as run, with the peak memory in kB; the stage's figures get both, and its
+# status, even when it fails
+run_measured = rm -f $(BUILD)/$(3)_figures.txt; start=$$(date +%s); status=0; \
+  /usr/bin/time -f %M -o $(BUILD)/$(3).memory $(1) $(2) > $(BUILD)/$(3).log 2>&1 || status=$$?; \
+  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(3).seconds; \
+  { echo "status $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+    echo "seconds $$(cat $(BUILD)/$(3).seconds)"; \
+    echo "peak_memory_mb $$(( $$(tail -n 1 $(BUILD)/$(3).memory) / 1024 ))"; } >> $(BUILD)/$(3)_figures.txt; \
+  if [ $$status -ne 0 ]; then tail -n 40 $(BUILD)/$(3).log; exit 1; fi
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run_measured,$(OPENROAD) -exit -no_init,flow/cts.tcl,cts)
+	@cat $(BUILD)/cts_figures.txt
+
+$(BUILD)/groute.odb: $(BUILD)/groute.inputs
+	$(call run_measured,$(OPENROAD) -exit -no_init,flow/groute.tcl,groute)
+	@cat $(BUILD)/groute_figures.txt
+
+$(BUILD)/droute.odb: $(BUILD)/droute.inputs
+	$(call run_measured,$(OPENROAD) -exit -no_init,flow/droute.tcl,droute)
+	@cat $(BUILD)/droute_figures.txt
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_measured,$(OPENROAD) -exit -no_init,flow/final.tcl,final)
+	@cat $(BUILD)/final_figures.txt
+
+# one line a stage, up to the last one reached
+figures:
+	@for stage in cts groute droute final; do \
+	  test -f $(BUILD)/$${stage}_figures.txt || continue; \
+	  echo "$$stage $$(tr '\n' ' ' < $(BUILD)/$${stage}_figures.txt)"; \
+	done | tee $(BUILD)/figures.txt
+
+# own checks on the final views
+.PHONY: clock-report check-scan-shift test-scan-shift check-tm2 test-check-tm2
+CLOCK_ODB ?= $(BUILD)/final.odb
+clock-report:
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash \
+	    scripts/clock_report.tcl > $(BUILD)/clock_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/clock_$${mode}_$$corner.log; exit 1; }; \
+	done; done; cat $(BUILD)/clock_*_*.txt
+
+check-scan-shift: $(BUILD)/final.odb
+	scripts/scan_shift.sh $(BUILD)/final.v
+
+# two flip-flops of chain 0 traded in a copy of the netlist, which must fail
+test-scan-shift: check-scan-shift
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/swapped_scan_flops.py $(BUILD)/scan_shift/final/chains.svh $(BUILD)/final.v $(BUILD)/cases/swapped_scan_flops.v
+	@if SCAN_ODB=$(BUILD)/final.odb scripts/scan_shift.sh $(BUILD)/cases/swapped_scan_flops.v > $(BUILD)/cases/swapped_scan_flops.log 2>&1; then \
+	  echo "the scan shift check passed swapped flip-flops"; exit 1; \
+	else grep "SCAN FAIL" $(BUILD)/cases/swapped_scan_flops.log; echo "the scan shift check rejected swapped flip-flops, as expected"; fi
+
+check-tm2: $(BUILD)/final.odb
+	klayout -b -r scripts/check_tm2.py -rd gds=$(BUILD)/final.gds
+
+# a TopMetal2 square in a copy of the GDS, which must fail
+test-check-tm2: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/cases
+	klayout -b -r tests/cases/topmetal2_shape.py -rd gds=$(BUILD)/final.gds -rd copy=$(BUILD)/cases/topmetal2_shape.gds
+	@if klayout -b -r scripts/check_tm2.py -rd gds=$(BUILD)/cases/topmetal2_shape.gds > $(BUILD)/cases/topmetal2_shape.log 2>&1; then \
+	  echo "the TopMetal2 check passed a TopMetal2 shape"; exit 1; \
+	else grep "TM2 FAIL" $(BUILD)/cases/topmetal2_shape.log; echo "the TopMetal2 check rejected a TopMetal2 shape, as expected"; fi

@@ -74,7 +74,9 @@ set slow_chains 1
 
 # placement
 set place_density 0.60
-set setup_margin 0.0
+# Setup is repaired 0.5 ns beyond the period, so that the 8.0 ns ECO and the
+# move from estimated to extracted parasitics find little left to do.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.5}]
 set hold_margin 0.03
 
 # clock tree

@@ -41,6 +41,7 @@ module compensator (
   logic                       pair_start;
   logic [1:0]                 phase;
   logic [1:0]                 phase_next;
+  logic                       phase_zero;
   logic [5:0]                 next_pair;
   logic [3:0]                 in_flight;
   logic                       credit;
@@ -80,9 +81,9 @@ module compensator (
   logic [7:0]                 cfg_word;
   logic [1:0]                 cfg_slot;
   logic                       cfg_marked;
-  logic                       cfg_cleared;
+  logic [1:0]                 cfg_cleared;
   logic [63:0]                cfg_data;
-  logic [63:0]                cfg_mask;
+  logic [1:0][63:0]           cfg_mask;
   logic [7:0]                 sum_address;
   logic                       sum_cleared;
   logic [4:0]                 cfg_pending;
@@ -92,6 +93,10 @@ module compensator (
   logic [4:0]                 sum_pending_plane;
   logic [63:0]                cfg_read_word;
   logic [31:0]                sum_read_word;
+  logic [1:0]                 config_next;
+  logic [1:0]                 config_select;
+  logic [1:0]                 busy_copy;
+  logic [1:0]                 config_port;
 
   // memories and plane datapaths
   logic [1:0]                 hist_read;
@@ -128,7 +133,7 @@ module compensator (
   // pair start, once there is room for both setpoints
   assign pass_accept    = pass_start & fast_enable & ~pass_busy;
   assign credit         = ({1'b0, setpoint_space} >= {1'b0, in_flight} + 5'd2);
-  assign pair_start     = credit & (phase == 2'd0) & (pass_busy ? (next_pair < 6'(PAIRS)) : pass_accept);
+  assign pair_start     = credit & phase_zero & (pass_busy ? (next_pair < 6'(PAIRS)) : pass_accept);
   assign gather_request = pair_start;
   assign gather_index   = next_pair[4:0];
 
@@ -136,14 +141,16 @@ module compensator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_busy   <= 1'b0;
-      phase       <= 2'd0;
-      next_pair   <= '0;
-      in_flight   <= '0;
-      slot_valid  <= '0;
-      slot_pair   <= '0;
-      last_staged <= 1'b0;
-      pass_done   <= 1'b0;
+      pass_busy       <= 1'b0;
+      phase           <= 2'd0;
+      phase_zero      <= 1'b1;
+      pass_read_state <= 1'b0;
+      next_pair       <= '0;
+      in_flight       <= '0;
+      slot_valid      <= '0;
+      slot_pair       <= '0;
+      last_staged     <= 1'b0;
+      pass_done       <= 1'b0;
     end else begin
       if (pass_accept) begin
         pass_busy <= 1'b1;
@@ -152,6 +159,12 @@ module compensator (
       end
 
       phase <= phase_next;
+
+      // The history port requests are decoded from these two flags, which
+      // are registered apart from the phase counter to shorten the request
+      // path to the far memories.
+      phase_zero      <= (phase_next == 2'd0);
+      pass_read_state <= (pass_busy | pass_accept) & phase_zero & slot_valid[0];
 
       if (pass_done) begin
         next_pair <= '0;
@@ -175,7 +188,6 @@ module compensator (
   // cycles. A read returns five cycles after it is issued here, through the
   // staging and return registers on either side of the memory.
   assign pass_read_iw     = pair_start;
-  assign pass_read_state  = (phase == 2'd1) & slot_valid[1];
   assign pass_write_iw    = (phase == 2'd2) & slot_valid[3];
   assign pass_write_state = (phase == 2'd3) & slot_valid[4];
   assign last_write       = pass_write_state & (slot_pair[4] == 5'(PAIRS - 1));
@@ -258,17 +270,22 @@ module compensator (
   assign cfg_slot    = request_address[1:0];
   assign cfg_marked  = ~cfg_word[7] & (cfg_word[1:0] != 2'd3);
 
-  always_comb begin
-    case (cfg_word[1:0])
-      2'd0:    cfg_cleared = cfg_marked & cleared_state[cfg_plane][cfg_word[6:2]];
-      2'd1:    cfg_cleared = cfg_marked & cleared_window0[cfg_plane][cfg_word[6:2]];
-      default: cfg_cleared = cfg_marked & cleared_window1[cfg_plane][cfg_word[6:2]];
-    endcase
+  // Each plane looks up its own flag, which keeps the plane select out of
+  // the mask path. A plane that is not addressed ignores its flag.
+  for (genvar plane = 0; plane < 2; plane++) begin : g_cleared
+    always_comb begin
+      case (cfg_word[1:0])
+        2'd0:    cfg_cleared[plane] = cfg_marked & cleared_state[plane][cfg_word[6:2]];
+        2'd1:    cfg_cleared[plane] = cfg_marked & cleared_window0[plane][cfg_word[6:2]];
+        default: cfg_cleared[plane] = cfg_marked & cleared_window1[plane][cfg_word[6:2]];
+      endcase
+    end
+
+    // a write to a cleared word zeros the other three slots
+    assign cfg_mask[plane] = cfg_cleared[plane] ? '1 : (64'hffff << {cfg_slot, 4'd0});
   end
 
-  // a write to a cleared word zeros the other three slots
   assign cfg_data = 64'(request_wdata) << {cfg_slot, 4'd0};
-  assign cfg_mask = cfg_cleared ? '1 : (64'hffff << {cfg_slot, 4'd0});
 
   // The projection reads the ended window only between passes, which keeps
   // the pass schedule out of the grant path.
@@ -293,8 +310,6 @@ module compensator (
       hist_read[plane]    = 1'b0;
       hist_write[plane]   = 1'b0;
       hist_address[plane] = pass_address;
-      hist_wdata[plane]   = write_word[plane];
-      hist_wmask[plane]   = '1;
       hist_zero[plane]    = pass_zero[plane];
       if (pass_port) begin
         hist_read[plane]  = pass_read_iw | pass_read_state;
@@ -303,15 +318,40 @@ module compensator (
         hist_read[plane]    = request_read & (cfg_plane == 1'(plane));
         hist_write[plane]   = request_write & (cfg_plane == 1'(plane));
         hist_address[plane] = cfg_word;
-        hist_wdata[plane]   = cfg_data;
-        hist_wmask[plane]   = cfg_mask;
-        hist_zero[plane]    = cfg_cleared;
+        hist_zero[plane]    = cfg_cleared[plane];
       end else begin
         hist_read[plane]    = sum_grant & (sum_plane == 1'(plane));
         hist_address[plane] = sum_address;
         hist_zero[plane]    = sum_cleared;
       end
     end
+  end
+
+  // The write data and mask selects reach 128 multiplexers beside each far
+  // memory, so each plane decodes them from its own copies of the access and
+  // busy flags, taken one cycle early from the configuration bus. The copies
+  // are kept because synthesis would otherwise merge them.
+  for (genvar plane = 0; plane < 2; plane++) begin : g_select
+    assign config_next[plane] = (cfg_address[13:11] == 3'b110) & (cfg_write | cfg_read);
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        config_select[plane] <= 1'b0;
+        busy_copy[plane]     <= 1'b0;
+      end else begin
+        config_select[plane] <= config_next[plane];
+        if (pass_accept) begin
+          busy_copy[plane] <= 1'b1;
+        end else if (pass_done) begin
+          busy_copy[plane] <= 1'b0;
+        end
+      end
+    end
+
+    assign config_port[plane] = config_select[plane] & ~busy_copy[plane] & ~pass_start;
+    assign hist_wdata[plane]  = config_port[plane] ? cfg_data : write_word[plane];
+    assign hist_wmask[plane]  = config_port[plane] ? cfg_mask[plane] : '1;
   end
 
   // cleared flags

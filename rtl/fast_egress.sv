@@ -21,6 +21,8 @@ module fast_egress (
   logic [3:0]             free;
 
   logic                   pop;
+  logic [DEPTH-1:0]       head_copy;
+  logic [DEPTH-1:0]       pop_entry;
   logic                   push_response;
   logic [1:0]             push_setpoint;
   logic [1:0][3:0]        kept;
@@ -60,14 +62,35 @@ module fast_egress (
     end
   end
 
+  // The late fast_ready would fan out to every entry bit, so each entry takes
+  // the pop from its own kept copy of the head flag.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_pop
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_copy[i] <= 1'b0;
+      end else begin
+        head_copy[i] <= (count_next[pop] != 4'd0);
+      end
+    end
+
+    assign pop_entry[i] = head_copy[i] & fast_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data[i] <= '0;
+      end else begin
+        entry_data[i] <= entry_next[pop_entry[i]][i];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_data <= '0;
       head_valid <= 1'b0;
       count      <= '0;
       free       <= 4'(DEPTH);
     end else begin
-      entry_data <= entry_next[pop];
       head_valid <= (count_next[pop] != 4'd0);
       count      <= count_next[pop];
       free       <= 4'(DEPTH) - count_next[pop];

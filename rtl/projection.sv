@@ -51,6 +51,7 @@ module projection (
   logic [2:0]  outstanding;
   logic [2:0]  discard;
   logic        sum_accept;
+  logic        sum_take;
   logic        fifo_write_hold;
 
   // coefficient buffer, one word per group in flight
@@ -97,6 +98,11 @@ module projection (
   assign sum_plane   = element_plane;
   assign sum_index   = element_index;
   assign sum_accept  = sum_valid & (discard == 3'd0) & ~abandon;
+
+  // The element counters and operand registers are loaded without the late
+  // abandon term. After an abandon their values are never used before the
+  // next start clears them, and the operand valid still sees the abandon.
+  assign sum_take = sum_valid & (discard == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +290,7 @@ module projection (
       if (start) begin
         element_done <= '0;
         corrector    <= '0;
-      end else if (sum_accept) begin
+      end else if (sum_take) begin
         element_done <= element_done + 12'd1;
         if (element_done[4:0] == 5'd31) begin
           corrector <= corrector + 7'd1;
@@ -308,7 +314,7 @@ module projection (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (sum_accept) begin
+    if (sum_take) begin
       operand_sum       <= sum_value;
       operand_coef      <= coef_buffer[element_done[3:2]][{element_done[1:0], 4'd0} +: 16];
       operand_first     <= (element_done[4:0] == 5'd0);

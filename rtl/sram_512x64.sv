@@ -24,14 +24,14 @@ module sram_512x64 (
     pin_read   <= rst_n & read;
   end
 
+  // The macro samples its data and mask pins only on a write, so they are
+  // loaded every cycle. This keeps the write decode off their 128 enables.
   always_ff @(posedge clk) begin
     if (read | write) begin
       pin_address <= address;
     end
-    if (write) begin
-      pin_data <= wdata;
-      pin_mask <= wmask;
-    end
+    pin_data <= wdata;
+    pin_mask <= wmask;
   end
 
   // the macro holds its output between reads, so the capture needs no enable

@@ -1,0 +1,124 @@
+source flow/open.tcl
+read_db $build/place.odb
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $route_layers -clock $route_layers
+
+# The memories' clock pins leave the clock net while the trees are built, and
+# join them again above the flip-flops that capture their reads, so that a read
+# launches ahead of its capture.
+set block [ord::get_db_block]
+set memories {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  if {[$pin getNet] eq "NULL"} { error "[$inst getName] has no clock" }
+  lappend memories $inst
+  $pin disconnect
+}
+
+# clock trees below both clock multiplexers
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer
+
+# memory clock pins on the tree
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} { return NULL }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+foreach inst $memories {
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { dict incr leaves [[$clock getNet] getName] }
+    }
+  }
+  if {![dict size $leaves]} { error "no read capture found for [$inst getName]" }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set net [$block findNet $leaf]
+  for {set level 0} {$level < $cts_memory_levels || [load_count $net] >= $cts_cluster_size} {incr level} {
+    set parent [tree_parent $net]
+    if {$parent eq "NULL"} { error "[$inst getName]: the tree above $leaf has only $level levels" }
+    set net $parent
+  }
+  [$inst findITerm A_CLK] connect $net
+  puts "[$inst getName] clocked from [$net getName], $level levels above $leaf"
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
+
+# Port budgets follow the tree, so the constraints are read again now that
+# the clocks are propagated.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at both
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+
+# Shift paths (Q to SCD) are timed only with scan_en free, and they share the
+# functional trees, so hold is repaired with the case analysis lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "$net does not reach every cell" }
+}
+
+save_stage cts
+
+# reports
+estimate_parasitics -placement
+utl::redirectFileBegin $build/cts_report.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $build/cts_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 3 >> $build/cts_paths.txt
+
+# figures
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set area [expr {[rsz::design_area] * 1e12}]
+set figures [open $build/cts_figures.txt a]
+puts $figures "die_um [ord::dbu_to_microns [[$block getDieArea] dx]]x[ord::dbu_to_microns [[$block getDieArea] dy]]"
+puts $figures "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $figures "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $figures "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $figures "area_um2 [format %.0f $area]"
+puts $figures "utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]]"
+close $figures

@@ -1,0 +1,19 @@
+// Yosys builds no model from the Liberty statetable of the clock gate.
+module sg13g2_slgcp_1 (
+  input  logic GATE,
+  input  logic SCE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
