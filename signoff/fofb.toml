@@ -49,6 +49,51 @@ modes = ["shift", "capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# crossings between clk_core and clk_slow
+[[crossing]]
+scheme = "synchroniser"
+from = ["fifo_stopped", "slow_stopped", "u_async_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_async_fifo.g_pointer_sync[*].u_wr_to_rd.d"]
+reason = "the FIFO's stop flags and Gray pointer bits, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_async_fifo.storage"]
+to = ["slow_data"]
+reason = "FIFO words, read only at a read pointer that trails the synchronized write pointer"
+
+# resets are synchronized on assertion and release
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_async_fifo.u_rd_run.stage1", "u_async_fifo.u_wr_run.stage1", "u_core_reset_sync.stage1"]
+reason = "the core reset pin reaches only the core reset synchronizer and, through the AND with rst_slow_n, the FIFO stop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_slow_n"]
+to = ["u_async_fifo.u_rd_run.stage1", "u_async_fifo.u_wr_run.stage1"]
+reason = "the slow reset pin reaches only the FIFO stop synchronizers of both domains"
+
+# test mode bypasses the core reset synchronizer, so the pin reaches the registers directly
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_slow_n"]
+reason = "test_mode selects the raw core reset pin for every core register; scan patterns hold both reset pins, and the stop synchronizers are ordinary scan flip-flops"
+
+# fields that the beat and word formats leave unused
+[[allow]]
+what = "unread_input"
+names = ["ingress_data"]
+reason = "bits that the beat formats mark as ignored (61:56, 39:32 of BPM beats; 61:46, 31:16 of configuration beats) feed nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["fast_data[31]", "slow_data[31]"]
+reason = "bit 31 of every fast word and every slow word is 0 by the word formats"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
