@@ -74,9 +74,10 @@ set slow_chains 1
 
 # placement
 set place_density 0.60
-# Setup is repaired 0.5 ns beyond the period, so that the 8.0 ns ECO and the
-# move from estimated to extracted parasitics find little left to do.
-set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.5}]
+# Setup is repaired up to the 7.0 ns placed target rather than the period,
+# so that the 8.0 ns ECO and the move to extracted parasitics find little left
+# to do. Memory read paths cannot reach it and are left as they are.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : $clk_core_period - $synth_delay_target}]
 set hold_margin 0.03
 
 # clock tree

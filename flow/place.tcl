@@ -14,6 +14,9 @@ source flow/stitch.tcl
 
 # The resizer leaves a net under case analysis alone, so scan_en is freed
 # while the design is repaired and held low again for timing.
+# every switching port gets its own buffer at the pin
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
