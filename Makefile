@@ -112,7 +112,7 @@ signoff-function:
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/fofb.toml -j $(NUM_THREADS) --early $(BUILD)/place.odb --out build/signoff/early
 
-ci: signoff-function check-four-state test-check-four-state place check-floorplan test-check-floorplan check-modes signoff-early
+ci: signoff-function check-four-state test-check-four-state place check-floorplan test-check-floorplan check-modes target-report signoff-early
 
 .PHONY: check-four-state test-check-four-state signoff-function signoff-early ci
 
@@ -214,3 +214,9 @@ test-check-tm2: $(BUILD)/final.odb
 	@if klayout -b -r scripts/check_tm2.py -rd gds=$(BUILD)/cases/topmetal2_shape.gds > $(BUILD)/cases/topmetal2_shape.log 2>&1; then \
 	  echo "the TopMetal2 check passed a TopMetal2 shape"; exit 1; \
 	else grep "TM2 FAIL" $(BUILD)/cases/topmetal2_shape.log; echo "the TopMetal2 check rejected a TopMetal2 shape, as expected"; fi
+
+# the whole level from a clean checkout: final views, the sign-off command and every own check
+signoff: final check-four-state test-check-four-state check-floorplan test-check-floorplan check-scan-shift test-scan-shift clock-report check-tm2 test-check-tm2
+	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb
+
+.PHONY: signoff

@@ -281,7 +281,8 @@ module fofb_tb;
         fail($sformatf("slow word %h withdrawn or changed to %b/%h without a transfer at %0t", previous_slow_data, slow_valid, slow_data, $time));
     end
 
-    if (slow_valid === 1'b1 && slow_ready) begin
+    // the slow domain starts from a random state until the first stop has acted
+    if (checking && slow_valid === 1'b1 && slow_ready) begin
       slow_words++;
       text = model.check_slow(slow_data);
       if (text != "") fail($sformatf("%s at %0t", text, $time));

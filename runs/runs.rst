@@ -1,0 +1,54 @@
+Runs
+====
+
+Every run that decided something, with its figures at the slow corner
+(1.08 V, 125 C) in mode ``func`` and ideal clocks before the clock tree. Hold is
+the worst hold slack at the fast corner, unrepaired before the tree. Overflow
+is the placer's estimate of overflowed routing tiles. Area is standard cells
+and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first placement
+     - 4
+     - placement
+     - +0.237
+     - 0
+     - -0.649
+     - not read
+     - not run
+     - 2,254,563
+     - `Trial synthesis and first placement`_
+   * - second placement
+     - 4
+     - placement
+     - +0.409
+     - 0
+     - -0.658
+     - not read
+     - not run
+     - 2,291,985
+     - `Trial synthesis and first placement`_
+   * - lanes set to 2
+     - 2
+     - placement
+     - +0.407 (7.0 ns target: -0.926)
+     - 0 (7.0 ns target: -300.9)
+     - -0.644
+     - 6.0% of tiles
+     - not run
+     - 2,238,922
+     - `Trial synthesis and first placement`_
+
+.. include:: trial-synthesis.rst
