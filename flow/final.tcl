@@ -62,7 +62,7 @@ view.load_layout("@GDS@", True)
 view.load_layer_props("@LYP@")
 view.max_hier()
 view.zoom_fit()
-view.save_image("@PNG@", 2800, 820)
+view.save_image("@PNG@", 1400, 410)
 }]
 close $script
 exec klayout -zz -r $build/final_gds.py >@ stdout 2>@ stderr

@@ -43,12 +43,48 @@ and macros.
    * - lanes set to 2
      - 2
      - placement
-     - +0.407 (7.0 ns target: -0.926)
-     - 0 (7.0 ns target: -300.9)
+     - +0.407 (at 7.0 ns: -0.926)
+     - 0 (at 7.0 ns: -300.9)
      - -0.644
-     - 6.0% of tiles
+     - 6.0% of tiles (placer)
      - not run
      - 2,238,922
      - `Trial synthesis and first placement`_
+   * - path fixes, first round
+     - 2
+     - placement
+     - +0.757 (at 7.0 ns: -0.554)
+     - 0
+     - -0.646
+     - not read
+     - not run
+     - 2,320,618
+     - `Path fixes`_
+   * - first route
+     - 2
+     - GDS, sign-off
+     - -0.191 (sign-off)
+     - -1.469
+     - -2.298 (capture), -0.050 (func)
+     - 0
+     - 0 (sign-off drc)
+     - 2,308,815
+     - `First routed database`_
+   * - second route
+     - 2
+     - GDS, sign-off
+     - see record
+     - see record
+     - -1.959 (capture), -0.052 (func)
+     - 0
+     - see record
+     - 2,383,701
+     - `Second routed database`_
 
 .. include:: trial-synthesis.rst
+
+.. include:: path-fixes.rst
+
+.. include:: first-route.rst
+
+.. include:: second-route.rst

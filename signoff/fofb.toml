@@ -52,7 +52,7 @@ output_pct = [0, 40]
 # crossings between clk_core and clk_slow
 [[crossing]]
 scheme = "synchroniser"
-from = ["fifo_stopped", "slow_stopped", "u_async_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_async_fifo.g_pointer_sync[*].u_wr_to_rd.d"]
+from = ["u_async_fifo.rd_stop", "u_async_fifo.u_rd_peer_stopped.d", "u_async_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_async_fifo.g_pointer_sync[*].u_wr_to_rd.d"]
 reason = "the FIFO's stop flags and Gray pointer bits, each through a two-stage synchronizer"
 
 [[crossing]]
@@ -91,8 +91,8 @@ reason = "bits that the beat formats mark as ignored (61:56, 39:32 of BPM beats;
 
 [[allow]]
 what = "constant_output"
-names = ["fast_data[31]", "slow_data[31]"]
-reason = "bit 31 of every fast word and every slow word is 0 by the word formats"
+names = ["slow_data[31]"]
+reason = "bit 31 of every slow word is 0 by the word format"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

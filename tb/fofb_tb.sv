@@ -222,13 +222,14 @@ module fofb_tb;
 
     // fast port
     if (doomed.size() > 0 && cycle > reset_fall_sample + 2) doomed = {};
-    transfer = (fast_valid === 1'b1 && fast_ready);
-    if (fast_valid === 1'b1 && !head_presented && doomed.size() == 0 && model.fast_queue.size() > 0) begin
+    // the core domain starts from a random state until the power-up reset has acted
+    transfer = checking && (fast_valid === 1'b1 && fast_ready);
+    if (checking && fast_valid === 1'b1 && !head_presented && doomed.size() == 0 && model.fast_queue.size() > 0) begin
       head_presented = 1;
       if (model.fast_queue[0].pass_end && last_fast_ready_low < model.fast_queue[0].start) begin
         if (cycle - model.fast_queue[0].start > loop_cycles) loop_cycles = cycle - model.fast_queue[0].start;
         loop_checked++;
-        if (slot_cycles == 16 && cycle - model.fast_queue[0].start > 161)
+        if (slot_cycles > 0 && cycle - model.fast_queue[0].start > 161)
           fail($sformatf("last setpoint presented %0d cycles after the closing beat, over 161, at %0t", cycle - model.fast_queue[0].start, $time));
       end
     end
