@@ -1,12 +1,11 @@
 Luzon-FOFB implementation flow
 ==============================
 
-The block ``fofb`` is taken from its RTL to a placed database by Yosys and
-OpenROAD with the IHP SG13G2 kit. Each stage is one Tcl script under ``flow``
+The block ``fofb`` is taken from its RTL to a routed database and GDS by Yosys,
+OpenROAD and KLayout with the IHP SG13G2 kit. Each stage is one Tcl script under ``flow``
 that writes a checkpoint into the build folder, ``build/fofb`` unless ``BUILD``
 is given, and make runs the stages in order. The settings of every stage are
-kept in ``flow/config.tcl``. Clock tree synthesis and routing are not part of
-the flow yet.
+kept in ``flow/config.tcl``.
 
 Stages
 ------
@@ -42,6 +41,22 @@ Stages
      - ``image.tcl``
      - ``place.png``
      - picture of the placed layout, drawn by KLayout from a DEF
+   * - ``make cts``
+     - ``cts.tcl``
+     - ``cts.odb``
+     - clock trees below the multiplexers, memory clock pins two levels early, constraints read again with the tree built, setup and hold repair
+   * - ``make groute``
+     - ``groute.tcl``
+     - ``groute.odb``
+     - global route with layer adjustments, antenna repair, timing repair
+   * - ``make droute``
+     - ``droute.tcl``
+     - ``droute.odb``
+     - detailed route, antenna check and repair rounds
+   * - ``make final``
+     - ``final.tcl``
+     - ``final.odb``, ``final.gds``
+     - fill cells (no decap), netlist, DEF, SPEF, GDS streamed by KLayout, picture
 
 ``NUM_THREADS`` (4 by default) sets the threads of every tool, ``LANES`` (2)
 the top-level parameter and ``CLK_CORE_PERIOD`` (8.333) the core period of
