@@ -246,7 +246,9 @@ indices already used in the open frame.
    * - otherwise
      - used, index added to the seen mask
 
-A frame is opened by the first BPM beat that is not discarded, used or dropped.
+A frame is opened by the first BPM beat that is not discarded, whether it is used or dropped.
+A beat of the reserved kind changes no frame state, also while waiting for the
+first last flag.
 A frame closes on the beat that carries the last flag, whether the beat is used
 or dropped, and counts ``FRAMES``. A BPM that is missing from a frame
 contributes zero. Each closed frame is one sample and runs one compensation
@@ -325,7 +327,7 @@ exact. The increments are sent on the slow port as slow correctors 48p + j, in
 the order 0 to 95. The factor 1/40 of the average is folded into P.
 
 If a window ends while the projection of the previous one is still running, the
-running projection is abandoned, the increments that it has not yet handed to
+running projection is abandoned (also when ``SLOW_ENABLE`` is clear), the increments that it has not yet handed to
 the slow egress FIFO are added to ``ABANDONED``, and the window that has just
 ended is projected. Increments already in the FIFO are sent.
 
