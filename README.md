@@ -36,7 +36,7 @@ named, recorded in `runs/runs.rst`.
 | hold, every mode and corner | no violation | -0.052 ns in `func` (fast), -1.959 ns in `shift` and `capture` | second route |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
-| logic cells | about 31,000 (ceiling 62,000 x 1.5 in synthesis) | 65,673 at LANES = 2 | second route, synthesis |
+| cells | 62,000 (planned 31,000); synthesis may hold 1.5 times that | 65,673 logic cells at LANES = 2, size check passes | second route, synthesis |
 | utilization at RTL freeze, placed | 52% | 69.9% on the trial outline; freeze not done | second route, placement |
 | static IR drop per rail | 3% | 0.085%, fed over the block's TopMetal1 pins | first route |
 | DRC and LVS | clean | LVS clean; DRC clean on the first route | first and second route |
