@@ -7,6 +7,9 @@ the worst hold slack at the fast corner, unrepaired before the tree. Overflow
 is the placer's estimate of overflowed routing tiles. Area is standard cells
 and macros.
 
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run and
+is written by ``signoff run signoff/fofb.toml --record``.
+
 .. list-table::
    :header-rows: 1
 
@@ -73,11 +76,11 @@ and macros.
    * - second route
      - 2
      - GDS, sign-off
-     - see record
-     - see record
+     - +0.857 (sign-off)
+     - 0
      - -1.959 (capture), -0.052 (func)
      - 0
-     - see record
+     - 0 (sign-off drc)
      - 2,383,701
      - `Second routed database`_
 

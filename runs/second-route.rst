@@ -48,9 +48,10 @@ before the registers that capture their reads. In the test modes
 shorter.
 
 Sign-off passed lock, design, bench, coverage, mutants, size, equivalence,
-rtl, placement, macros, grid, antenna, routing, power, ir, LVS, corners,
-parasitics, sdc, constrained and exceptions. Setup in ``func`` is met at every
-corner. With the configuration changes made after the run (crossing names of
+rtl, placement, macros, grid, antenna, routing, power (47.5 mW), ir (0.155%
+over the block's own pins), DRC, LVS, corners, parasitics, sdc, constrained,
+exceptions and goals, 23 checks in 3,033 s on 10 threads. Setup in ``func`` is
+met at every corner, WNS +0.857 ns at the slow corner. With the configuration changes made after the run (crossing names of
 the buffered netlist and one allowed constant bit) structure and crossings
 pass on this database too (``--only structure,crossings``). Gate-level
 simulation failed all 14 items on a fast word sampled 12 ns after power-up,
@@ -64,8 +65,10 @@ once the power-up reset has acted, ``--only gatesim`` passed all 14 items.
    FAIL  slack  output_hold/shift/slow_1p08V_125C: -1.752 ns, slow_data[8] to slow_data[8]; 33 of 75 endpoints miss
    FAIL  electrical slew/func/slow_1p08V_125C: 29 pins over; worst u_reference.u_golden.u_macro/A_DIN[16] 0.8122 ns (at most 0.5952)
    FAIL  electrical capacitance/func/slow_1p08V_125C: 15 pins over; worst u_compensator.g_plane[0].u_plane.hist_data[7] 359.7 fF (at most 300)
-   PASS  rtl          6 of 6 items passed
-   PASS  lvs          12 of 12 items passed
+   PASS  rtl          6 of 6 items passed, 872 s
+   PASS  lvs          12 of 12 items passed, 983 s
+   PASS  drc          3 of 3 items passed, 3033 s
+   SIGNOFF FAIL fofb (not signed off): 23 passed; failed: gatesim, structure, crossings, slack, clocks, electrical
 
 The new electrical misses come from the second round of path fixes: the
 512-word wrappers' data and mask pin registers now load every cycle, so

@@ -31,15 +31,15 @@ named, recorded in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup in `func` | 8.333 ns | met by sign-off on the routed database | second route |
+| core clock, setup in `func` | 8.333 ns | WNS +0.857 ns in sign-off, extracted | second route |
 | paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | second route, placement |
 | hold, every mode and corner | no violation | -0.052 ns in `func` (fast), -1.959 ns in `shift` and `capture` | second route |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
 | cells | 62,000 (planned 31,000); synthesis may hold 1.5 times that | 65,673 logic cells at LANES = 2, size check passes | second route, synthesis |
 | utilization at RTL freeze, placed | 52% | 69.9% on the trial outline; freeze not done | second route, placement |
-| static IR drop per rail | 3% | 0.085%, fed over the block's TopMetal1 pins | first route |
-| DRC and LVS | clean | LVS clean; DRC clean on the first route | first and second route |
+| static IR drop per rail | 3% | 0.155% at 47.5 mW, fed over the block's TopMetal1 pins | second route |
+| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | second route |
 | TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | second route |
 
 ## Repository
@@ -71,7 +71,7 @@ It runs `signoff` on the lock, the design description, the testbench, coverage
 and mutants; the four-state simulation and its failing case; the flow through
 placement with the floorplan check and its failing case; the timing of the
 three modes and the 7.0 ns target report; and `signoff run --early` on the
-placed database. It takes about 12 minutes on 8 threads.
+placed database. It takes about 11 minutes on 8 threads.
 
 `make signoff` builds the level from the RTL to GDS and runs the sign-off
 command and every own check (scan shift through all nine chains, four-state
