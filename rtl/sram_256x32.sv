@@ -18,12 +18,16 @@ module sram_256x32 (
   logic [31:0] macro_data;
 
   // pin registers, enables cleared synchronously in reset
+  // Each memory keeps its own set beside its pins, so synthesis must not
+  // merge them with another memory's equal registers.
+  (* keep *)
   always_ff @(posedge clk) begin
     pin_enable <= rst_n & (read | write);
     pin_write  <= rst_n & write;
     pin_read   <= rst_n & read;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (read | write) begin
       pin_address <= address;

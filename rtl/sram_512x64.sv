@@ -18,6 +18,9 @@ module sram_512x64 (
   logic [63:0] macro_data;
 
   // pin registers, enables cleared synchronously in reset
+  // Each memory keeps its own set beside its pins, so synthesis must not
+  // merge them with another memory's equal registers.
+  (* keep *)
   always_ff @(posedge clk) begin
     pin_enable <= rst_n & (read | write);
     pin_write  <= rst_n & write;
@@ -26,6 +29,7 @@ module sram_512x64 (
 
   // The macro samples its data and mask pins only on a write, so they are
   // loaded every cycle. This keeps the write decode off their 128 enables.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (read | write) begin
       pin_address <= address;
