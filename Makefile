@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export BUILD NUM_THREADS LANES CLK_CORE_PERIOD RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan pdn place image check-floorplan test-check-floorplan check-modes cell-counts clean FORCE
+.PHONY: all synth floorplan scan pdn place image check-floorplan check-floorplan-routed test-check-floorplan check-modes cell-counts clean FORCE
 all: place image check-floorplan
 
 synth: $(BUILD)/synth.v
@@ -72,12 +72,28 @@ $(BUILD):
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# the same checks on the routed database, where utilization is only recorded
+check-floorplan-routed: $(BUILD)/final.odb
+	CHECK_STAGE=routed CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
 test-check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -exit -no_init -no_splash tests/cases/misoriented_macro.tcl
 	@if CHECK_ODB=$(BUILD)/cases/misoriented_macro.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	    > $(BUILD)/cases/misoriented_macro.log 2>&1; then \
 	  echo "check_floorplan passed a mis-oriented macro"; exit 1; \
 	else grep "FAIL" $(BUILD)/cases/misoriented_macro.log; echo "check_floorplan rejected the mis-oriented macro, as expected"; fi
+	$(OPENROAD) -exit -no_init -no_splash tests/cases/overfilled_core.tcl
+	@CHECK_ODB=$(BUILD)/cases/overfilled_core.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/cases/overfilled_core.log 2>&1; \
+	if grep -q "^FAIL utilization" $(BUILD)/cases/overfilled_core.log; then \
+	  grep "^FAIL utilization" $(BUILD)/cases/overfilled_core.log; echo "check_floorplan rejected the overfilled core, as expected"; \
+	else echo "check_floorplan passed an overfilled core"; exit 1; fi
+	$(OPENROAD) -exit -no_init -no_splash tests/cases/swapped_pins.tcl
+	@CHECK_ODB=$(BUILD)/cases/swapped_pins.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/cases/swapped_pins.log 2>&1; \
+	if grep -q "^FAIL pins" $(BUILD)/cases/swapped_pins.log; then \
+	  grep -A2 "^FAIL pins" $(BUILD)/cases/swapped_pins.log; echo "check_floorplan rejected the swapped pins, as expected"; \
+	else echo "check_floorplan passed swapped pins"; exit 1; fi
 
 # the test modes' constraints on the placed database
 check-modes: $(BUILD)/place.odb
@@ -124,19 +140,22 @@ target-report: $(BUILD)/place.odb
 .PHONY: target-report
 
 # clock tree, routing and the final views
-.PHONY: cts groute droute final figures
+.PHONY: cts test-hold groute droute final figures
 cts: $(BUILD)/cts.odb
+test-hold: $(BUILD)/test_hold.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 final: $(BUILD)/final.odb
 
 cts_inputs := $(BUILD)/place.odb $(common) flow/open.tcl flow/cts.tcl constraints/func.sdc
-groute_inputs := $(BUILD)/cts.odb $(common) flow/open.tcl flow/groute.tcl constraints/func.sdc
+test_hold_inputs := $(BUILD)/cts.odb $(common) flow/open.tcl flow/test_hold.tcl constraints/capture.sdc
+groute_inputs := $(BUILD)/test_hold.odb $(common) flow/open.tcl flow/groute.tcl constraints/func.sdc
 droute_inputs := $(BUILD)/groute.odb $(common) flow/open.tcl flow/droute.tcl constraints/func.sdc
 final_inputs := $(BUILD)/droute.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb
-$(BUILD)/groute.inputs: $(BUILD)/cts.odb
+$(BUILD)/test_hold.inputs: $(BUILD)/cts.odb
+$(BUILD)/groute.inputs: $(BUILD)/test_hold.odb
 $(BUILD)/droute.inputs: $(BUILD)/groute.odb
 $(BUILD)/final.inputs: $(BUILD)/droute.odb
 
@@ -164,6 +183,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_measured,$(OPENROAD) -exit -no_init,flow/cts.tcl,cts)
 	@cat $(BUILD)/cts_figures.txt
 
+$(BUILD)/test_hold.odb: $(BUILD)/test_hold.inputs
+	$(call run_measured,$(OPENROAD) -exit -no_init,flow/test_hold.tcl,test_hold)
+	@cat $(BUILD)/test_hold_figures.txt
+
 $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 	$(call run_measured,$(OPENROAD) -exit -no_init,flow/groute.tcl,groute)
 	@cat $(BUILD)/groute_figures.txt
@@ -178,13 +201,13 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 
 # one line a stage, up to the last one reached
 figures:
-	@for stage in cts groute droute final; do \
+	@for stage in cts test_hold groute droute final; do \
 	  test -f $(BUILD)/$${stage}_figures.txt || continue; \
 	  echo "$$stage $$(tr '\n' ' ' < $(BUILD)/$${stage}_figures.txt)"; \
 	done | tee $(BUILD)/figures.txt
 
 # own checks on the final views
-.PHONY: clock-report check-scan-shift test-scan-shift check-tm2 test-check-tm2
+.PHONY: clock-report test-clock-report check-scan-shift test-scan-shift check-tm2 test-check-tm2
 CLOCK_ODB ?= $(BUILD)/final.odb
 clock-report:
 	@for mode in func shift capture; do for corner in slow fast; do \
@@ -192,6 +215,14 @@ clock-report:
 	    scripts/clock_report.tcl > $(BUILD)/clock_$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/clock_$${mode}_$$corner.log; exit 1; }; \
 	done; done; cat $(BUILD)/clock_*_*.txt
+
+# the slow tree without its delay cells, which must fail in shift mode
+test-clock-report: $(BUILD)/cts.odb
+	$(OPENROAD) -exit -no_init -no_splash tests/cases/unbalanced_tree.tcl
+	@if MODE=shift CORNER=slow CLOCK_ODB=$(BUILD)/cases/unbalanced_tree.odb CLOCK_PREFIX=$(BUILD)/cases/unbalanced_tree $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash \
+	    scripts/clock_report.tcl > $(BUILD)/cases/unbalanced_tree.log 2>&1; then \
+	  echo "the clock report passed an unbalanced slow tree"; exit 1; \
+	else grep "^FAIL" $(BUILD)/cases/unbalanced_tree.txt; echo "the clock report rejected an unbalanced slow tree, as expected"; fi
 
 check-scan-shift: $(BUILD)/final.odb
 	scripts/scan_shift.sh $(BUILD)/final.v
@@ -215,8 +246,27 @@ test-check-tm2: $(BUILD)/final.odb
 	  echo "the TopMetal2 check passed a TopMetal2 shape"; exit 1; \
 	else grep "TM2 FAIL" $(BUILD)/cases/topmetal2_shape.log; echo "the TopMetal2 check rejected a TopMetal2 shape, as expected"; fi
 
-# the whole level from a clean checkout: final views, the sign-off command and every own check
-signoff: final check-four-state test-check-four-state check-floorplan test-check-floorplan check-scan-shift test-scan-shift clock-report check-tm2 test-check-tm2
-	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb
+# feed points at the chip's TopMetal2 straps, committed as the sign-off
+# configuration reads them
+.PHONY: power-sources check-power-sources
+power-sources: $(BUILD)/final.odb
+	POWER_SOURCES=signoff/fofb.power.toml $(OPENROAD) -exit -no_init -no_splash scripts/power_sources.tcl
+
+check-power-sources: $(BUILD)/final.odb
+	$(OPENROAD) -exit -no_init -no_splash scripts/power_sources.tcl
+	@if cmp -s $(BUILD)/power_sources.toml signoff/fofb.power.toml; then echo "signoff/fofb.power.toml matches the routed database"; \
+	else echo "signoff/fofb.power.toml differs from the routed database: run make power-sources"; exit 1; fi
+
+# the whole level from a clean checkout: final views, the sign-off command and
+# every own check, each run whatever the others gave
+SIGNOFF_OWN_CHECKS := check-four-state test-check-four-state check-floorplan test-check-floorplan \
+  check-floorplan-routed check-scan-shift test-scan-shift clock-report test-clock-report check-tm2 test-check-tm2 \
+  check-power-sources
+signoff: final
+	@failed=""; \
+	for target in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every own check passed and the sign-off command gave its verdict"
 
 .PHONY: signoff

@@ -55,18 +55,26 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
-set die_width [expr {[info exists ::env(DIE_WIDTH)] ? double($::env(DIE_WIDTH)) : 3500.0}]
-set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? double($::env(DIE_HEIGHT)) : 1000.0}]
+# The outline was recomputed at RTL freeze so that the placed design fills 52%
+# of the core, 3.5 times as long as tall.
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? double($::env(DIE_WIDTH)) : 4109.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? double($::env(DIE_HEIGHT)) : 1174.0}]
 set core_margin 20.0
 set site CoreSite
 set ingress_channel 150.0
 set egress_channel 100.0
 set golden_drop 80.0
+set clock_muxes {u_core_clock_mux.u_cell u_slow_clock_mux.u_cell}
 set macro_halo 10.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set signal_layers Metal1-Metal5
 set route_layers Metal2-Metal5
+
+# Standard cells and macros fill this share of the core on the placed
+# database, scan flip-flops in and before the clock tree.
+set utilization_target 52.0
+set utilization_tolerance 1.0
 
 # scan
 set core_chains 8
@@ -89,14 +97,32 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_hold_margin 0.05
 set cts_memory_levels 2
+set slow_clock_mux u_slow_clock_mux.u_cell
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set clock_balance_target u_async_fifo.*
+set test_hold_margin 0.1
+# Tree targets at every corner, over all registers of a clock. In the test
+# modes clk_scan reaches both trees, so their bound is the port-register one.
+set clock_skew_max {func 0.8 shift 1.2 capture 1.2}
+set clock_insertion_max 5.0
 
 # global route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set groute_hold_margin 0.03
+# Memory data hold read 0.07 ns worse once extracted than on the global
+# routes, and repair_design judged slew and load on the same estimate.
+set groute_hold_margin 0.12
+set groute_slew_margin 20
+set groute_cap_margin 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_rounds 3
+
+# The chip's TopMetal2 straps, as the integration notes give them, from the
+# block's lower edge.
+set chip_strap_pitch 100.0
+set chip_strap_offset_vdd 25.0
+set chip_strap_offset_vss 75.0
 
 # final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

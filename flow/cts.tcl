@@ -66,6 +66,63 @@ set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 
+# In the test modes clk_scan drives both trees, and the slow tree is far
+# smaller than the core tree. Delay cells at its root bring its mean insertion
+# delay to that of the FIFO's core-side registers, which exchange data with
+# it, so that the crossings and the slow ports hold in shift and capture. Both
+# clocks start at their ports in func, so their arrivals compare directly.
+# Cells are added largest first, each kept only while it brings the two
+# closer.
+proc mean_insertion {clock pattern} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {![string match $pattern [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} { error "no register clock pin of $clock matches $pattern" }
+  return [expr {$total / $count}]
+}
+proc balance_gap {} {
+  estimate_parasitics -placement
+  expr {[mean_insertion clk_core $::clock_balance_target] - [mean_insertion clk_slow *]}
+}
+set slow_mux [$block findInst $slow_clock_mux]
+if {$slow_mux eq "NULL"} { error "no instance $slow_clock_mux" }
+set slow_root [[$slow_mux findITerm X] getNet]
+set location [lmap value [$slow_mux getLocation] { ord::dbu_to_microns $value }]
+set gap [balance_gap]
+set count 0
+foreach cell $clock_delay_cells {
+  while {$gap > 0} {
+    # the new cell drives the root net, which keeps the tree
+    insert_buffer -buffer_cell $cell -net [$slow_root getName] -location $location \
+      -buffer_name slow_clock_delay -net_name slow_clock_delay
+    set next [balance_gap]
+    if {abs($next) < abs($gap)} {
+      set gap $next
+      incr count
+      continue
+    }
+    # it overshoots, so its driver takes the root net again
+    set inst [[$slow_root getFirstOutput] getInst]
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    odb::dbInst_destroy $inst
+    $driver disconnect
+    $driver connect $slow_root
+    odb::dbNet_destroy $input
+    set gap [balance_gap]
+    break
+  }
+}
+puts [format "slow tree: %d delay cells, mean insertion %.3f ns from the FIFO's core-side registers" $count $gap]
+detailed_placement
+check_placement -verbose
+
 # Port budgets follow the tree, so the constraints are read again now that
 # the clocks are propagated.
 set ::clock_tree_built 1

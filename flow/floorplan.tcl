@@ -30,4 +30,24 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 source flow/macros.tcl
 source flow/pins.tcl
 
+# Both clock multiplexers stand fixed in the row beside the clock pins, so
+# that clk_scan reaches them together and each tree starts at the west edge.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set mux_row NULL
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == [$core xMin] && $pin_y >= [$box yMin] && $pin_y < [$box yMax]} { set mux_row $row }
+}
+if {$mux_row eq "NULL"} { error "no row at the west edge beside clk_core" }
+set x [[$mux_row getBBox] xMin]
+foreach name $clock_muxes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name" }
+  $inst setOrient [$mux_row getOrient]
+  $inst setLocation $x [[$mux_row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
 save_stage floorplan

@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/cts.odb
+read_db $build/test_hold.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_wire_parasitics
@@ -26,7 +26,7 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log line overflow]} { error "no cong
 if {$overflow == 0} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $groute_hold_margin -setup_margin $setup_margin

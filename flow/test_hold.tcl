@@ -1,0 +1,27 @@
+source flow/open.tcl
+read_db $build/cts.odb
+
+# In the capture cycle clk_scan clocks both trees, so the FIFO crossings and
+# the slow output register become paths of one clock. Their hold is repaired
+# here with the capture constraints alone; the paths within one domain are the
+# functional ones and were repaired after the tree.
+set ::clock_tree_built 1
+read_constraints constraints/capture.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $dont_use
+estimate_parasitics -placement
+puts "capture hold before repair: [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+repair_timing -hold -hold_margin $test_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "capture hold after repair: [format %.3f $hold] ns"
+save_stage test_hold
+
+set figures [open $build/test_hold_figures.txt a]
+puts $figures "capture_hold_wns_ns [format %.3f $hold]"
+puts $figures "capture_setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+close $figures
