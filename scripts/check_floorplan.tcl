@@ -44,12 +44,16 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The target holds on the placed database; the routed figure is only recorded.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set problems {}
-if {[info exists ::env(UTILIZATION_MAX)] && $utilization > $::env(UTILIZATION_MAX)} {
-  lappend problems [format "%.1f%% over the bound of %s%%" $utilization $::env(UTILIZATION_MAX)]
+if {$stage eq "placed" && abs($utilization - $utilization_target) > $utilization_tolerance} {
+  lappend problems [format "%.1f%% of the core, target %.1f%% within %.1f" $utilization $utilization_target $utilization_tolerance]
+} elseif {$stage ni {placed routed}} {
+  lappend problems "unknown stage $stage"
 }
-verdict utilization $problems [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilization $cell_area $macro_area $core_area]
+verdict utilization $problems [format "%s, %.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $stage $utilization $cell_area $macro_area $core_area]
 
 # macros: rows, orientation, channels
 proc under {unit} { lsort -dictionary [lsearch -all -inline -glob $::macros "$unit.*u_macro"] }
@@ -316,8 +320,8 @@ foreach net [$block getNets] {
   }
   if {!$special && [$net getWire] ne "NULL"} { incr routed }
 }
-# Signal wires exist only after routing, which this check does not read yet.
-if {$routed} { lappend problems "$routed signal nets are routed, and their layers are not checked here" }
+# The layers of routed signal wires are judged by sign-off's routing check.
+if {$routed && $stage eq "placed"} { lappend problems "$routed signal nets are routed on a placed database" }
 verdict layers $problems "signals on $route_layers, supply pins on TopMetal1, nothing on TopMetal2"
 
 if {$failures} {

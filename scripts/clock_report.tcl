@@ -2,6 +2,7 @@ source flow/config.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$build/final.odb"}]
+set prefix [expr {[info exists ::env(CLOCK_PREFIX)] ? $::env(CLOCK_PREFIX) : "$build/clock_${mode}_$corner"}]
 
 define_corners $corner
 foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
@@ -35,8 +36,8 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/clock_${mode}_$corner.spef
-  read_spef $build/clock_${mode}_$corner.spef
+  write_spef $prefix.spef
+  read_spef $prefix.spef
 } else {
   estimate_parasitics -placement
 }
@@ -45,7 +46,7 @@ proc late {pin} { get_property $pin arrival_max_rise }
 proc early {pin} { get_property $pin arrival_min_rise }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-set report [open $build/clock_${mode}_$corner.txt w]
+set report [open $prefix.txt w]
 puts $report "mode $mode, corner $corner, [expr {$routed ? {extracted} : {estimated}}] parasitics, $odb"
 set failures {}
 
@@ -81,6 +82,15 @@ foreach clock [all_clocks] {
       $minimum [mean $values] $maximum [expr {$maximum - $minimum}]]
   }
 
+  # tree targets
+  set skew [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+  set skew_max [dict get $clock_skew_max $mode]
+  if {$skew > $skew_max} { lappend failures [format "%s register skew %.3f ns, over %.2f" $name $skew $skew_max] }
+  set insertion [tcl::mathfunc::max {*}$lates {*}[lmap pin $memories { late $pin }]]
+  if {$insertion > $clock_insertion_max} {
+    lappend failures [format "%s insertion delay %.3f ns, over %.2f" $name $insertion $clock_insertion_max]
+  }
+
   # each memory against the flip-flops that capture its reads
   if {[llength $memories]} {
     puts $report [format "  %-60s %8s %8s %8s" memory arrival capture offset]
@@ -98,9 +108,11 @@ foreach clock [all_clocks] {
     if {[llength $captures]} {
       set capture [format %8.3f [mean $captures]]
       set offset [format %8.3f [expr {[late $pin] - [mean $captures]}]]
+      if {[late $pin] >= [mean $captures]} { lappend failures "[$inst getName] clocked after its read capture" }
     } else {
       set capture [format %8s -]
       set offset [format %8s -]
+      lappend failures "[$inst getName] has no read capture"
     }
     puts $report [format "  %-60s %8.3f %s %s" [$inst getName] [late $pin] $capture $offset]
   }
@@ -139,5 +151,5 @@ if {![dict size $slew_limits]} {
 
 foreach failure $failures { puts $report "FAIL $failure" }
 close $report
-puts [exec cat $build/clock_${mode}_$corner.txt]
+puts [exec cat $prefix.txt]
 if {[llength $failures]} { error "clock report $mode $corner: [join $failures {; }]" }
