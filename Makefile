@@ -246,6 +246,19 @@ test-check-tm2: $(BUILD)/final.odb
 	  echo "the TopMetal2 check passed a TopMetal2 shape"; exit 1; \
 	else grep "TM2 FAIL" $(BUILD)/cases/topmetal2_shape.log; echo "the TopMetal2 check rejected a TopMetal2 shape, as expected"; fi
 
+# hand-off views: timing models at three corners, each in a session of its
+# own, constraints of each mode, abstract, netlist, parasitics and layout
+.PHONY: views
+views: $(BUILD)/final.odb
+	@for view in func:slow func:typ func:fast shift:slow capture:slow; do \
+	  mode=$${view%%:*}; corner=$${view##*:}; \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash flow/views.tcl > $(BUILD)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/views_$${mode}_$$corner.log; exit 1; }; \
+	done
+	@for file in fofb.gds fofb.lef fofb_slow.lib fofb_typ.lib fofb_fast.lib fofb.v fofb.spef fofb_func.sdc fofb_shift.sdc fofb_capture.sdc; do \
+	  test -s $(BUILD)/views/$$file || { echo "view $$file was not written"; exit 1; }; \
+	done; ls -l $(BUILD)/views
+
 # feed points at the chip's TopMetal2 straps, committed as the sign-off
 # configuration reads them
 .PHONY: power-sources check-power-sources
@@ -259,13 +272,14 @@ check-power-sources: $(BUILD)/final.odb
 
 # the whole level from a clean checkout: final views, the sign-off command and
 # every own check, each run whatever the others gave
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_OWN_CHECKS := check-four-state test-check-four-state check-floorplan test-check-floorplan \
   check-floorplan-routed check-scan-shift test-scan-shift clock-report test-clock-report check-tm2 test-check-tm2 \
-  check-power-sources
+  check-power-sources views
 signoff: final
 	@failed=""; \
 	for target in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb || failed="$$failed signoff"; \
+	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every own check passed and the sign-off command gave its verdict"
 

@@ -101,6 +101,9 @@ set slow_clock_mux u_slow_clock_mux.u_cell
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set clock_balance_target u_async_fifo.*
 set test_hold_margin 0.1
+set crossing_synchronizers {u_async_fifo.*_to_*.stage1* u_async_fifo.*_peer_stopped.stage1*}
+set crossing_synchronizer_count 10
+set synchronizer_delay_cell sg13g2_dlygate4sd3_1
 # Tree targets at every corner, over all registers of a clock. In the test
 # modes clk_scan reaches both trees, so their bound is the port-register one.
 set clock_skew_max {func 0.8 shift 1.2 capture 1.2}
@@ -112,7 +115,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # routes, and repair_design judged slew and load on the same estimate.
 set groute_hold_margin 0.12
 set groute_slew_margin 20
-set groute_cap_margin 20
+set groute_cap_margin 40
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30

@@ -10,6 +10,28 @@ read_constraints constraints/capture.sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $dont_use
+# The trees meet only on average, and after routing the fast corner left the
+# synchronizers' first stages short of hold. Each crossing's first stage
+# therefore takes its input through a delay cell, which the crossing's bound
+# of one core period in func easily allows.
+set delayed 0
+foreach cell [get_cells *stage1*] {
+  set matched 0
+  foreach pattern $crossing_synchronizers {
+    if {[string match $pattern [get_full_name $cell]]} { set matched 1 }
+  }
+  if {!$matched} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    insert_buffer -buffer_cell $synchronizer_delay_cell -load_pins $pin \
+      -buffer_name synchronizer_delay -net_name synchronizer_delay
+    incr delayed
+  }
+}
+if {$delayed != $crossing_synchronizer_count} {
+  error "$delayed synchronizer inputs delayed, expected $crossing_synchronizer_count"
+}
+
 estimate_parasitics -placement
 puts "capture hold before repair: [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 repair_timing -hold -hold_margin $test_hold_margin

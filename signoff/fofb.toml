@@ -1,4 +1,4 @@
-include = "signoff/fofb.limits.toml"
+include = ["signoff/fofb.limits.toml", "signoff/fofb.power.toml"]
 design = "design.json"
 patience = 3
 
