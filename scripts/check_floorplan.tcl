@@ -220,9 +220,12 @@ proc first_stage {inst other} {
   }
   return 0
 }
-# The chain nets may pass through repair buffers: the sinks of a net are the
-# pins and ports reached through them.
-proc is_buffer {inst} { string match {sg13g2_buf_*} [[$inst getMaster] getName] }
+# The chain nets may pass through repair buffers and, once hold is repaired,
+# delay cells: the sinks of a net are the pins and ports reached through them.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}
+}
 proc sinks {net} {
   set pins {}
   set ports [$net getBTerms]
