@@ -227,8 +227,11 @@ test-clock-report: $(BUILD)/cts.odb
 check-scan-shift: $(BUILD)/final.odb
 	scripts/scan_shift.sh $(BUILD)/final.v
 
+$(BUILD)/scan_shift/final/chains.svh: $(BUILD)/final.odb
+	scripts/scan_shift.sh $(BUILD)/final.v
+
 # two flip-flops of chain 0 traded in a copy of the netlist, which must fail
-test-scan-shift: check-scan-shift
+test-scan-shift: $(BUILD)/scan_shift/final/chains.svh
 	@mkdir -p $(BUILD)/cases
 	python3 tests/cases/swapped_scan_flops.py $(BUILD)/scan_shift/final/chains.svh $(BUILD)/final.v $(BUILD)/cases/swapped_scan_flops.v
 	@if SCAN_ODB=$(BUILD)/final.odb scripts/scan_shift.sh $(BUILD)/cases/swapped_scan_flops.v > $(BUILD)/cases/swapped_scan_flops.log 2>&1; then \

@@ -96,8 +96,11 @@ yosys -q -p "read_liberty -lib $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib; \
   write_verilog -noattr -blackboxes $work/memories.v"
 
+# The netlist's evaluation is split into many small files, so that the C++
+# compiler runs on every thread; the simulation itself takes well under a second.
 verilator --binary --timing -j "$threads" --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign 0 --x-initial 0 -O1 --Mdir "$work/obj" -I"$work" \
+  --x-assign 0 --x-initial 0 -O1 --output-split 5000 --output-split-cfuncs 500 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --Mdir "$work/obj" -I"$work" \
   tests/scan/scan_shift_tb.sv tests/scan/sg13g2_slgcp_1.sv "$work/cells.v" "$work/memories.v" "$netlist" \
   > "$work/verilator.log" 2>&1 || { tail -n 30 "$work/verilator.log"; echo "SCAN FAIL: build"; exit 1; }
 
