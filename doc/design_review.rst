@@ -84,8 +84,8 @@ Second review
      - run ``saturation`` (this case gives an accumulator of exactly zero)
    * - In scan capture both clock multiplexers select ``clk_scan``, so the FIFO crossings become paths of one clock between two unbalanced trees, and neither the functional nor the shift constraints check their hold.
      - medium
-     - A third constraint file, ``capture``, times the capture cycle at every corner. The case holds: on the routed database the pointer synchronizers miss hold by 1.96 ns, because the slow tree is about 2.5 ns shorter. Balancing the trees below the multiplexers, or hold repair in this mode, is still open.
-     - sign-off timing in modes ``capture`` and ``shift``; listed as open in the pending list
+     - A third constraint file, ``capture``, times the capture cycle at every corner. The case held on the second route, where the pointer synchronizers missed hold by 1.96 ns because the slow tree was about 2.5 ns shorter. The multiplexers are now fixed beside the clock pins, delay cells at the slow tree's root bring it to the FIFO core side's arrival, each crossing synchronizer takes its input through a delay cell, and hold is repaired with the capture constraints.
+     - sign-off timing in modes ``capture`` and ``shift`` on the freeze route: hold met at every corner, slow port skew 0.25 ns
    * - A repeated index that carries the last flag closed the frame and then opened and closed a second frame, so one sample gave two passes and 64 extra setpoints.
      - medium
      - A repeated index with the last flag closes only the open frame. Its reading is dropped and counted in ``DUPLICATE``.

@@ -24,7 +24,7 @@ Stages
    * - ``make floorplan``
      - ``floorplan.tcl``, ``macros.tcl``, ``pins.tcl``
      - ``floorplan.odb``
-     - ABC's buffers removed, ties spread, outline, tracks, memories with halos, channel blockages, pins
+     - ABC's buffers removed, ties spread, outline, tracks, memories with halos, channel blockages, pins, clock multiplexers fixed beside the clock pins
    * - ``make scan``
      - ``scan.tcl``
      - ``scan.odb``
@@ -44,7 +44,11 @@ Stages
    * - ``make cts``
      - ``cts.tcl``
      - ``cts.odb``
-     - clock trees below the multiplexers, memory clock pins two levels early, constraints read again with the tree built, setup and hold repair
+     - clock trees below the multiplexers, memory clock pins two levels early, slow tree delayed to the FIFO's core side, constraints read again with the tree built, setup and hold repair
+   * - ``make test-hold``
+     - ``test_hold.tcl``
+     - ``test_hold.odb``
+     - hold repair with the capture constraints, where both trees run on ``clk_scan``
    * - ``make groute``
      - ``groute.tcl``
      - ``groute.odb``
@@ -57,6 +61,10 @@ Stages
      - ``final.tcl``
      - ``final.odb``, ``final.gds``
      - fill cells (no decap), netlist, DEF, SPEF, GDS streamed by KLayout, picture
+   * - ``make views``
+     - ``views.tcl``
+     - ``views/``
+     - hand-off views: timing models at three corners (a session each), constraints of each mode, abstract LEF, netlist, SPEF, GDS
 
 ``NUM_THREADS`` (4 by default) sets the threads of every tool, ``LANES`` (2)
 the top-level parameter and ``CLK_CORE_PERIOD`` (8.333) the core period of
@@ -155,11 +163,12 @@ writes its worst slack to ``mode_MODE.txt``.
 Floorplan
 ---------
 
-The trial die is 3,500 x 1,000 um with a core margin of 20 um, which the rows
-round to 20.16 um at the west and 22.68 um at the south. The memories are found
+The die is 4,109 x 1,174 um, the outline fixed at RTL freeze (the trial die was
+3,500 x 1,000 um), with a core margin of 20 um, which the rows round to
+20.16 um at the west and 22.68 um at the south. The memories are found
 by their instance names (ending in ``u_macro``) under each unit. Both rows are
 flush with the core's four edges, so each channel takes the length that the
-four memories leave, 321.92 um against the required 150 um and 100 um. The
+four memories leave, 930.56 um against the required 150 um and 100 um. The
 memories' signal pins lie on one long edge, so the north row is upright and
 the south row and golden are mirrored, which turns every pin row towards the
 band. Golden is centred under the ingress channel, 80 um below the north row.
@@ -223,7 +232,7 @@ database and exits non-zero on any failed item:
    * - item
      - passes when
    * - utilization
-     - always reported; fails above ``UTILIZATION_MAX`` when that is given
+     - cells and memories fill 52% of the core, within one point; on the routed database (``CHECK_STAGE=routed``) the figure is only recorded
    * - macros
      - nine memories, each row in order, flush with its core edge and in its orientation, channels at least as wide as required, golden mirrored, under the ingress channel and far enough below the north row, every memory inside the core and on the manufacturing grid
    * - keepouts
@@ -233,8 +242,103 @@ database and exits non-zero on any failed item:
    * - scan
      - nine chains from ``scan_in`` to ``scan_out`` through repair buffers, each in its clock, every scan flip-flop in one chain, no chain ending on a synchronizer's first stage
    * - layers
-     - signal layers of the flow within Metal1 to Metal5, signal pins up to Metal5, supply pins on TopMetal1, no supply shape on TopMetal2, no routed signal net (routing is not checked yet)
+     - signal layers of the flow within Metal1 to Metal5, signal pins up to Metal5, supply pins on TopMetal1, no supply shape on TopMetal2, no routed signal net on a placed database (the routed wires' layers are judged by sign-off's routing check)
 
-``make test-check-floorplan`` writes a copy of the placed database with coef0
-turned to MX (``tests/cases/misoriented_macro.tcl``) and passes only if the
-check rejects it.
+``make test-check-floorplan`` writes three copies of the placed database, one
+with coef0 turned to MX (``tests/cases/misoriented_macro.tcl``), one with a
+tenth of the core added in buffers (``tests/cases/overfilled_core.tcl``) and
+one with ``ingress_data[0]`` and ``[1]`` traded (``tests/cases/swapped_pins.tcl``).
+It passes only if the check rejects the first, and fails the utilization item
+on the second and the pins item on the third. ``make check-floorplan-routed`` runs the same checks on the final
+database.
+
+Clock trees
+-----------
+
+The memories' clock pins leave the clock nets while the trees are built and
+join them again two levels above the flip-flops that capture their reads. The
+leaves have at most eight flip-flops within 60 um, and buffers stand at most
+100 um apart. Both multiplexers are fixed at the west edge beside the clock
+pins by the floorplan, so ``clk_scan`` reaches them together and each tree
+starts there. Delay cells are then added at the root of the slow tree, below
+its multiplexer, until its mean insertion delay at the slow corner is as close
+as they can bring it to the mean of the FIFO's core-side registers, which
+exchange data with the slow domain. The cells are tried largest first
+(sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1, sg13g2_buf_1), and a cell that
+would widen the gap is taken out again. The constraints are read again with the
+clocks propagated, and setup and then hold are repaired, hold with ``scan_en``
+free so that the shift paths are repaired too.
+
+``make test-hold`` then reads the database with the capture constraints alone,
+where ``clk_scan`` clocks both trees and the FIFO crossings and slow output
+register are paths of one clock. It puts a delay cell (sg13g2_dlygate4sd3_1)
+ahead of each of the ten crossing synchronizers' first stages, which their
+bound of one core period in func allows, since the trees meet only on average
+and the fast corner otherwise left them 0.06 ns short after routing. It then
+repairs hold with a margin of 0.1 ns. The paths within one domain are the functional ones, so this stage
+adds buffers only where the two trees meet and where a path was within 0.1 ns.
+
+Routing
+-------
+
+Global routing keeps 65% of the Metal2 tracks, 50% of Metal3 and 15% of
+Metal4 and Metal5 in reserve, which takes the detailed router less than half
+the time of an even reserve. On the global routes' parasitics, slew and load
+are repaired with margins of 20% and 40%, setup, and hold with a margin of 0.12 ns,
+because the memory data pins read about 0.07 ns less hold slack once extracted.
+Antennas are repaired with diodes, then the detailed router runs, with up to
+three further rounds of antenna repair. Fill is sg13g2_fill cells only, since
+the decap cells break the kit's M1.b rule. The GDS is streamed by KLayout from
+the DEF, and the SPEF is written and read back for the final reports.
+
+Own checks on the final layout
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - fails when
+     - failing case
+   * - ``check-scan-shift``
+     - ``scripts/scan_shift.sh``
+     - a pattern shifted through any of the nine chains of the final netlist comes out changed or late
+     - ``test-scan-shift``: two flip-flops of chain 0 swapped
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl``
+     - a tree misses a target of the specification (skew, insertion delay, memory clock ahead of its capture) in any mode at either corner, or a clock-path transition limit of the constraints is exceeded
+     - ``test-clock-report``: the slow tree without its delay cells, in shift mode
+   * - ``check-tm2``
+     - ``scripts/check_tm2.py``
+     - the GDS has any shape on TopMetal2
+     - ``test-check-tm2``: one TopMetal2 square added
+   * - ``check-four-state``
+     - ``scripts/four_state.sh``
+     - a control output is unknown after reset in a four-state simulation of the RTL
+     - ``test-check-four-state``: a start without reset
+   * - ``check-power-sources``
+     - ``scripts/power_sources.tcl``
+     - ``signoff/fofb.power.toml`` differs from the feed points found on the final database
+     - none; the file is rewritten by ``make power-sources``
+
+Nothing is drawn on TopMetal2, so the kit's TM2.bR rule has nothing to judge
+in the block. The design is one flat level, so there is no timing across
+levels to check.
+
+Sign-off
+--------
+
+``make signoff`` builds the final database from a clean checkout, runs every
+own check above and ``signoff run signoff/fofb.toml`` into
+``build/signoff/fofb``, and fails if any of them fails. Each check runs
+whatever the others gave. The sign-off command exits 0 when everything that
+failed is listed in ``signoff/pending``, so the target passing does not mean
+that the block is signed off: only the verdict SIGNOFF PASS does.
+
+IR drop is judged with feed points where the chip's TopMetal2 straps cross the
+block's TopMetal1 straps of the same net. The integration notes give the
+chip's straps: VDD at 25 um and VSS at 75 um above the block's lower edge, each
+repeated every 100 um. ``make power-sources`` writes these points from the final
+database into ``signoff/fofb.power.toml``, which the sign-off configuration
+includes.

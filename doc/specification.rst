@@ -315,6 +315,38 @@ paths of one clock. In test mode two clock multiplexers at the west edge give
 both domains ``clk_scan``, and both trees are built below them. Every clock gate
 has its test enable on ``scan_en``.
 
+Clock trees
+~~~~~~~~~~~
+
+Each tree is built below its multiplexer with at most eight loads on any
+buffer, the fanout limit of the cell library. A memory's clock pin joins the
+tree two levels above the flip-flops that capture its reads, so the memory is
+clocked ahead of its capture. The slow tree has about 50 registers against
+about 9,300 in the core tree and would arrive about 2 ns earlier. Delay cells
+at its root bring its mean insertion delay close to the mean arrival at the
+FIFO's core-side registers, so that in test mode ``clk_scan`` reaches both
+domains together. The trees still meet only on average, so the first stage of
+each crossing synchronizer takes its input through a delay cell, and the FIFO
+crossings and slow ports then hold in the capture cycle as paths of one
+clock.
+
+The trees must meet these targets at the slow and fast corners on the routed
+layout, over every register of a clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - skew, ``clk_core`` and ``clk_slow`` in ``func``
+     - at most 0.8 ns
+   * - skew, ``clk_scan`` in ``shift`` and ``capture``
+     - at most 1.2 ns, the port-register bound of that clock
+   * - insertion delay, registers and memories
+     - at most 5.0 ns
+   * - memory clock arrival
+     - earlier than the mean arrival at its read capture flip-flops
+
 Resets
 ~~~~~~
 
@@ -360,10 +392,11 @@ Floorplan
 
 The outline is 3.5 times as long as tall, between the BPM aggregator to the
 north and the corrector link block to the south, with a core margin of 20 um.
-The trial die is 3,500 x 1,000 um. At RTL freeze it is recomputed so that
-standard cells and macros fill 52% of the core on the placed database (scan
-flip-flops in, before the clock tree). The routed figure is higher by the tree
-and the repairs, and both are recorded.
+The trial die was 3,500 x 1,000 um. At RTL freeze the outline was recomputed
+so that standard cells and macros fill 52% of the core on the placed database
+(scan flip-flops in, before the clock tree), which gave 4,109 x 1,174 um. The
+routed figure is higher by the tree and the repairs, and both are recorded
+with the freeze run.
 
 The six 512-word macros take most of the length, in two rows that leave one
 logic band along the middle.
@@ -384,16 +417,17 @@ logic band along the middle.
      - golden, at least 80 um below the north row
      - MX, pins facing north
 
-The north row is 4 x 784.48 + 150 = 3,288 um long and the south row
-4 x 784.48 + 100 = 3,238 um, against a core of 3,460 um. The band between the
-rows is 960 - 2 x 191.34 = 577 um tall under the 512-word macros.
+Each row is 4 x 784.48 = 3,138 um of memories against a core of 4,068 um, so
+both channels are 930 um wide. The band between the rows is
+1,130 - 2 x 191.34 = 747 um tall under the 512-word macros.
 
 The macros' pins lie along their 784 um edges, so each bank group's capture
 register and lanes sit in the band under their bank. Ingress and reference
 logic sit at the mouth of the ingress channel, the compensator at the centre
 above hist_y and the egress channel, and the projection engine above the
 projection memories. The ``clk_slow`` logic and the FIFO read side sit at the
-east edge, the clock multiplexers and reset synchronizers at the west edge. The
+east edge. The clock multiplexers are fixed at the west edge beside the clock
+pins. The
 broadcast, the gather and each coefficient word run the long way and are
 registered at least once per bank. Pins are placed by script on their sides, in
 the order of their bus bits: ingress on the north edge, fast egress on the

@@ -1,0 +1,171 @@
+Luzon-FOFB integration notes
+============================
+
+``fofb`` is delivered as one hardened block in IHP SG13G2 with its signal pins
+on Metal2 and Metal3 at the die edge, its supply pins on TopMetal1 and nothing
+on TopMetal2. It sits between the BPM link aggregator to the north and the
+corrector link block to the south. The ports, their protocols and the reset
+behaviour are defined in the Luzon-FOFB interface document.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 4,109 x 1,174 um, origin at the lower left corner
+   * - core
+     - 20 um margin, which the rows round to 20.16 um at the west and 22.68 um at the south
+   * - signal layers
+     - Metal1 to Metal5, pins on Metal2 (north and south) and Metal3 (east and west)
+   * - supply layers
+     - Metal1 rails, Metal5 and TopMetal1 straps, pins on TopMetal1
+   * - free for the chip
+     - TopMetal2 over the whole block
+
+Pins
+----
+
+Each pin is a 0.2 x 1.0 um rectangle that touches the die edge. The pins of a
+side are centred on the channel or band behind them and follow their bus bits
+from west to east and from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - pitch
+     - order
+   * - north, centred on the ingress channel between coef1 and coef2
+     - Metal2
+     - 1.92 um
+     - ``ingress_data[0]`` to ``[63]``, ``ingress_valid``, ``ingress_ready``
+   * - south, centred on the egress channel between hist_y and proj_x
+     - Metal2
+     - 1.92 um
+     - ``fast_data[0]`` to ``[31]``, ``fast_valid``, ``fast_ready``
+   * - east, centred on the band between the memory rows
+     - Metal3
+     - 2.10 um
+     - ``slow_data[0]`` to ``[31]``, ``slow_valid``, ``slow_ready``
+   * - west, centred on the band
+     - Metal3
+     - 2.10 um
+     - ``clk_core``, ``clk_slow``, ``clk_scan``, ``rst_core_n``, ``rst_slow_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
+
+The exact coordinates are in the block's DEF and LEF.
+
+Clocks
+------
+
+``clk_core`` (8.333 ns, 8.0 ns in the second stepping), ``clk_slow`` (25 ns)
+and ``clk_scan`` (40 ns) enter on the west side. Two multiplexers beside the
+pins select ``clk_scan`` for both domains while ``test_mode`` is 1, and both
+trees are built below them. The slow tree is delayed to the arrival at the
+FIFO's core-side registers, so its insertion delay is close to the core
+tree's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean insertion delay over its registers, slow corner
+     - the same, fast corner
+   * - ``clk_core``
+     - 3.57 ns
+     - 1.59 ns
+   * - ``clk_slow``
+     - 3.29 ns
+     - 1.47 ns
+
+These figures are from the freeze route (``make clock-report`` on its routed
+database, extracted wires). In test mode ``clk_scan`` reaches the registers
+after 3.69 ns on average at the slow corner. The chip balances its own registers that talk to the block to these
+figures. The block's port budgets count from the mean arrival at its
+registers, so the figures above are also the reference of every port delay.
+
+Timing budgets
+--------------
+
+Each interface keeps the share of its clock period given below for logic
+outside the block, in both directions. Inputs are assumed to be driven by
+sg13g2_buf_4 and every output to load 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, input and output
+   * - ``ingress_*``
+     - ``clk_core``
+     - 40% of the period
+   * - ``fast_*``
+     - ``clk_core``
+     - 35% of the period
+   * - ``slow_*``
+     - ``clk_slow``
+     - 12.5 ns
+   * - scan and functional ports in test mode
+     - ``clk_scan``
+     - 16 ns
+
+``clk_core`` and ``clk_slow`` are asynchronous. ``rst_core_n`` and
+``rst_slow_n`` are asynchronous, active low and synchronized inside, and each
+must stay low for at least 200 ns with both clocks running.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 1.2 V. Its TopMetal1 straps run
+north to south, 2.2 um wide every 75.6 um per net, and are its supply pins.
+The chip's grid must cross them on TopMetal2 with straps running east to west,
+VDD at 25 um and VSS at 75 um above the block's lower edge, each repeated every
+100 um, and must join them at every crossing with TopMetal2 to TopMetal1 vias.
+The block's IR-drop figure is computed with feeds at exactly these crossings.
+Chip straps wider than 5 um that run side by side for more than 50 um need
+5 um between them (the kit's TM2.bR), which the 50 um spacing above allows for
+any strap width up to 45 um.
+
+Test
+----
+
+Full scan has nine chains. ``scan_in[0]`` to ``[7]`` and ``scan_out[0]`` to
+``[7]`` belong to the core domain, ``scan_in[8]`` and ``scan_out[8]`` to the
+slow domain. ``test_mode`` is held at 1 for the whole test, ``scan_en`` is 1
+to shift and 0 for the capture cycle, and ``clk_scan`` clocks both. The
+memories' BIST inputs are tied inactive.
+
+Delivered views
+---------------
+
+``make views`` writes the views into ``build/fofb/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``fofb.gds``
+   * - abstract, pins and obstructions per layer
+     - ``fofb.lef``
+   * - timing models of ``func`` at the slow, typical and fast corners
+     - ``fofb_slow.lib``, ``fofb_typ.lib``, ``fofb_fast.lib``
+   * - netlist, fill cells left out
+     - ``fofb.v``
+   * - parasitics, extracted with the kit's rules
+     - ``fofb.spef``
+   * - constraints of each mode, as read on the routed block
+     - ``fofb_func.sdc``, ``fofb_shift.sdc``, ``fofb_capture.sdc``
+
+Each timing model is written in an OpenROAD session with only its own corner
+loaded, since with several corners loaded a fast model takes the slow corner's
+clock-to-output and would hide hold misses at the chip level. The models'
+arcs start at the ports, with no driver assumed outside the block. The
+parasitics are one extraction at nominal wire dimensions, and the sign-off
+timing of the block uses its own corner extractions.
