@@ -83,6 +83,26 @@ is written by ``signoff run signoff/fofb.toml --record``.
      - 0 (sign-off drc)
      - 2,383,701
      - `Second routed database`_
+   * - freeze, first attempt
+     - 2
+     - clock tree, stopped
+     - +0.950
+     - 0
+     - -0.192 (shift, placed tree)
+     - not read
+     - not run
+     - 2,470,696
+     - `RTL freeze and the frozen outline`_
+   * - freeze route
+     - 2
+     - GDS, sign-off
+     - +0.976 (sign-off)
+     - 0
+     - +0.018 (shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,490,170
+     - `RTL freeze and the frozen outline`_
 
 .. include:: trial-synthesis.rst
 
@@ -91,3 +111,5 @@ is written by ``signoff run signoff/fofb.toml --record``.
 .. include:: first-route.rst
 
 .. include:: second-route.rst
+
+.. include:: freeze-route.rst

@@ -15,14 +15,12 @@ The block is one flat level, `fofb`, in IHP SG13G2, with nine single-port SRAMs
 in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 120 MHz and the second closed at 125 MHz by a timing ECO on the routed base.
 
-![routed layout on the trial outline](doc/images/fofb_routed.png)
+![routed layout on the frozen outline](doc/images/fofb_routed.png)
 
-**The design is not signed off.** The RTL, its reference model and testbench,
-the constraints and the flow to GDS are complete, and a whole sign-off run has
-been made on the routed trial outline. Hold in the test modes, a few hold and
-electrical misses in the functional mode, the RTL freeze on the 52% outline and
-the 125 MHz ECO are still open; `signoff/pending` lists each miss with its
-figure.
+**The design is not signed off.** The RTL is frozen, and the block has been
+built from a clean checkout to GDS on the frozen 4,109 x 1,174 um outline and
+run through the whole sign-off. Two capacitance items and the 125 MHz ECO are
+still open; `signoff/pending` lists each miss with its figure.
 
 ## Targets
 
@@ -31,16 +29,26 @@ named, recorded in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup in `func` | 8.333 ns | WNS +0.857 ns in sign-off, extracted | second route |
-| paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | second route, placement |
-| hold, every mode and corner | no violation | -0.052 ns in `func` (fast), -1.959 ns in `shift` and `capture` | second route |
+| core clock, setup in `func` | 8.333 ns | WNS +0.976 ns in sign-off, extracted | freeze route |
+| paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | freeze route, placement |
+| hold, every mode and corner | no violation | worst +0.018 ns (`shift` and `capture`, fast corner) | freeze route |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
-| cells | 62,000 (planned 31,000); synthesis may hold 1.5 times that | 65,673 logic cells at LANES = 2, size check passes | second route, synthesis |
-| utilization at RTL freeze, placed | 52% | 69.9% on the trial outline; freeze not done | second route, placement |
-| static IR drop per rail | 3% | 0.155% at 47.5 mW, fed over the block's TopMetal1 pins | second route |
-| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | second route |
-| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | second route |
+| cells | 62,000 (planned 31,000); synthesis may hold 1.5 times that | 66,883 logic cells at LANES = 2, size check passes | freeze route, synthesis |
+| utilization at RTL freeze, placed | 52% | 51.7% of the frozen core; 54.2% routed | freeze route |
+| outline | 3.5:1 | 4,109 x 1,174 um | freeze route |
+| static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | freeze route |
+| slew, capacitance, fanout | Liberty's and the constraints' | two pins over their capacitance limit | freeze route |
+| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | freeze route |
+| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | freeze route |
+
+## RTL freeze
+
+The RTL is frozen at commit fbb0dda, which keeps one pin-register set for each
+memory. Any later RTL change needs a reason from a report, a review or a
+failing test. The outline recomputed at the freeze is 4,109 x 1,174 um (core
+4,068.48 x 1,130.22 um); cells and macros fill 51.7% of the core on the placed
+database and 54.2% on the routed one (freeze route).
 
 ## Repository
 
@@ -52,7 +60,7 @@ named, recorded in `runs/runs.rst`.
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/`, `tests/` | own checks and their failing cases |
-| `doc/` | specification, interface, design review, flow |
+| `doc/` | specification, interface, integration notes, design review, flow |
 | `runs/` | the table of runs and their records |
 
 ## Building and testing
@@ -69,14 +77,20 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff` on the lock, the design description, the testbench, coverage
 and mutants; the four-state simulation and its failing case; the flow through
-placement with the floorplan check and its failing case; the timing of the
-three modes and the 7.0 ns target report; and `signoff run --early` on the
-placed database. It takes about 11 minutes on 8 threads.
+placement with the floorplan check and its three failing cases; the timing of
+the three modes and the 7.0 ns target report; and `signoff run --early` on the
+placed database. It takes about 15 minutes on 8 threads.
 
-`make signoff` builds the level from the RTL to GDS and runs the sign-off
-command and every own check (scan shift through all nine chains, four-state
-simulation, floorplan, clock skew and insertion, TopMetal2). It takes about
-an hour and a half on 8 threads. Single stages are `make synth`, `floorplan`,
-`scan`, `pdn`, `place`, `cts`, `groute`, `droute` and `final`; `BUILD`
-(default `build/fofb`), `NUM_THREADS` (4) and `LANES` (2) can be set on the
-command line.
+`make signoff` builds the level from the RTL to GDS and the hand-off views,
+runs every own check (scan shift through all nine chains, four-state
+simulation, floorplan and utilization on the placed and routed databases, clock
+tree targets, TopMetal2, feed points), each with its failing case, and then the
+sign-off command, and fails if any of them fails. From a clean checkout on 8
+threads the flow took about 48 minutes, the own checks about 20 and the
+sign-off command 70 (DRC alone 69); the freeze route record in `runs/` says how
+that run was made. `make views` writes the hand-off views (GDS,
+LEF, Liberty at three corners, netlist, SPEF and the mode constraints) into
+`build/fofb/views`. Single stages are `make synth`, `floorplan`, `scan`, `pdn`,
+`place`, `cts`, `test-hold`, `groute`, `droute` and `final`; `BUILD` (default
+`build/fofb`), `NUM_THREADS` (4) and `LANES` (2) can be set on the command
+line. Results repeat exactly only at one thread count; the recorded runs use 8.
