@@ -79,7 +79,7 @@ It runs `signoff` on the lock, the design description, the testbench, coverage
 and mutants; the four-state simulation and its failing case; the flow through
 placement with the floorplan check and its three failing cases; the timing of
 the three modes and the 7.0 ns target report; and `signoff run --early` on the
-placed database. It takes about 15 minutes on 8 threads.
+placed database. It takes about 12 minutes on 8 threads.
 
 `make signoff` builds the level from the RTL to GDS and the hand-off views,
 runs every own check (scan shift through all nine chains, four-state
