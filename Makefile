@@ -140,24 +140,27 @@ target-report: $(BUILD)/place.odb
 .PHONY: target-report
 
 # clock tree, routing and the final views
-.PHONY: cts test-hold groute droute final figures
+.PHONY: cts test-hold groute droute postroute final figures
 cts: $(BUILD)/cts.odb
 test-hold: $(BUILD)/test_hold.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
+postroute: $(BUILD)/postroute.odb
 final: $(BUILD)/final.odb
 
 cts_inputs := $(BUILD)/place.odb $(common) flow/open.tcl flow/cts.tcl constraints/func.sdc
 test_hold_inputs := $(BUILD)/cts.odb $(common) flow/open.tcl flow/test_hold.tcl constraints/capture.sdc
 groute_inputs := $(BUILD)/test_hold.odb $(common) flow/open.tcl flow/groute.tcl constraints/func.sdc
 droute_inputs := $(BUILD)/groute.odb $(common) flow/open.tcl flow/droute.tcl constraints/func.sdc
-final_inputs := $(BUILD)/droute.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
+postroute_inputs := $(BUILD)/droute.odb $(common) flow/open.tcl flow/postroute.tcl flow/extract.tcl constraints/func.sdc
+final_inputs := $(BUILD)/postroute.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb
 $(BUILD)/test_hold.inputs: $(BUILD)/cts.odb
 $(BUILD)/groute.inputs: $(BUILD)/test_hold.odb
 $(BUILD)/droute.inputs: $(BUILD)/groute.odb
-$(BUILD)/final.inputs: $(BUILD)/droute.odb
+$(BUILD)/postroute.inputs: $(BUILD)/droute.odb
+$(BUILD)/final.inputs: $(BUILD)/postroute.odb
 
 # A die size from the environment joins the floorplan's signature.
 ifneq ($(DIE_WIDTH)$(DIE_HEIGHT),)
@@ -170,14 +173,14 @@ $(BUILD)/floorplan.inputs: $(BUILD)/die.txt
 endif
 
 # as run, with the peak memory in kB; the stage's figures get both, and its
-# status, even when it fails
-run_measured = rm -f $(BUILD)/$(3)_figures.txt; start=$$(date +%s); status=0; \
-  /usr/bin/time -f %M -o $(BUILD)/$(3).memory $(1) $(2) > $(BUILD)/$(3).log 2>&1 || status=$$?; \
-  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(3).seconds; \
+# status, even when it fails (a fourth argument names another build folder)
+run_measured = dir=$(or $(4),$(BUILD)); rm -f $$dir/$(3)_figures.txt; start=$$(date +%s); status=0; \
+  /usr/bin/time -f %M -o $$dir/$(3).memory $(1) $(2) > $$dir/$(3).log 2>&1 || status=$$?; \
+  echo $$(( $$(date +%s) - start )) > $$dir/$(3).seconds; \
   { echo "status $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
-    echo "seconds $$(cat $(BUILD)/$(3).seconds)"; \
-    echo "peak_memory_mb $$(( $$(tail -n 1 $(BUILD)/$(3).memory) / 1024 ))"; } >> $(BUILD)/$(3)_figures.txt; \
-  if [ $$status -ne 0 ]; then tail -n 40 $(BUILD)/$(3).log; exit 1; fi
+    echo "seconds $$(cat $$dir/$(3).seconds)"; \
+    echo "peak_memory_mb $$(( $$(tail -n 1 $$dir/$(3).memory) / 1024 ))"; } >> $$dir/$(3)_figures.txt; \
+  if [ $$status -ne 0 ]; then tail -n 40 $$dir/$(3).log; exit 1; fi
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_measured,$(OPENROAD) -exit -no_init,flow/cts.tcl,cts)
@@ -195,13 +198,17 @@ $(BUILD)/droute.odb: $(BUILD)/droute.inputs
 	$(call run_measured,$(OPENROAD) -exit -no_init,flow/droute.tcl,droute)
 	@cat $(BUILD)/droute_figures.txt
 
+$(BUILD)/postroute.odb: $(BUILD)/postroute.inputs
+	$(call run_measured,$(OPENROAD) -exit -no_init,flow/postroute.tcl,postroute)
+	@cat $(BUILD)/postroute_figures.txt
+
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_measured,$(OPENROAD) -exit -no_init,flow/final.tcl,final)
 	@cat $(BUILD)/final_figures.txt
 
 # one line a stage, up to the last one reached
 figures:
-	@for stage in cts test_hold groute droute final; do \
+	@for stage in cts test_hold groute droute postroute final; do \
 	  test -f $(BUILD)/$${stage}_figures.txt || continue; \
 	  echo "$$stage $$(tr '\n' ' ' < $(BUILD)/$${stage}_figures.txt)"; \
 	done | tee $(BUILD)/figures.txt
@@ -249,6 +256,13 @@ test-check-tm2: $(BUILD)/final.odb
 	  echo "the TopMetal2 check passed a TopMetal2 shape"; exit 1; \
 	else grep "TM2 FAIL" $(BUILD)/cases/topmetal2_shape.log; echo "the TopMetal2 check rejected a TopMetal2 shape, as expected"; fi
 
+# extracted wire capacitance per layer against the flow's estimate, from which
+# the global route's Metal5 figure is taken
+.PHONY: wire-capacitance
+wire-capacitance: $(BUILD)/final.odb
+	$(OPENROAD) -exit -no_init -no_splash scripts/wire_capacitance.tcl > $(BUILD)/wire_capacitance.log 2>&1 || { tail -n 20 $(BUILD)/wire_capacitance.log; exit 1; }
+	python3 scripts/wire_capacitance.py $(BUILD)/wire_capacitance/lengths.txt $(BUILD)/wire_capacitance/capacitance.txt
+
 # hand-off views: timing models at three corners, each in a session of its
 # own, constraints of each mode, abstract, netlist, parasitics and layout
 .PHONY: views
@@ -273,17 +287,69 @@ check-power-sources: $(BUILD)/final.odb
 	@if cmp -s $(BUILD)/power_sources.toml signoff/fofb.power.toml; then echo "signoff/fofb.power.toml matches the routed database"; \
 	else echo "signoff/fofb.power.toml differs from the routed database: run make power-sources"; exit 1; fi
 
-# the whole level from a clean checkout: final views, the sign-off command and
-# every own check, each run whatever the others gave
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+# 125 MHz timing ECO: rounds on the routed 120 MHz base, in a folder of their
+# own, then fill and views as for the base
+ECO_BUILD ?= build/fofb_125
+ECO_PERIOD := 8.0
+.PHONY: eco check-eco-size test-check-eco-size
+eco: $(ECO_BUILD)/final.odb
+
+eco_inputs := $(BUILD)/final.odb $(common) flow/open.tcl flow/postroute.tcl flow/extract.tcl eco/timing_125.tcl constraints/func.sdc
+eco_final_inputs := $(ECO_BUILD)/eco.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
+
+$(ECO_BUILD)/%.inputs: FORCE | $(ECO_BUILD)
+	@{ sha256sum $($*_inputs) && echo "LANES=$(LANES) ECO_PERIOD=$(ECO_PERIOD)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/eco.inputs: $(BUILD)/final.odb
+$(ECO_BUILD)/eco_final.inputs: $(ECO_BUILD)/eco.odb
+
+ifneq ($(ECO_BUILD),$(BUILD))
+$(ECO_BUILD):
+	mkdir -p $@
+endif
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
+	$(call run_measured,env BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) $(OPENROAD) -exit -no_init,eco/timing_125.tcl,eco,$(ECO_BUILD))
+	@cat $(ECO_BUILD)/eco_figures.txt
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_final.inputs
+	$(call run_measured,env BUILD=$(ECO_BUILD) ROUTED_STAGE=eco CLK_CORE_PERIOD=$(ECO_PERIOD) $(OPENROAD) -exit -no_init,flow/final.tcl,final,$(ECO_BUILD))
+	@cat $(ECO_BUILD)/final_figures.txt
+
+check-eco-size: $(ECO_BUILD)/eco.odb
+	scripts/check_eco_size.py $(ECO_BUILD)/eco_changes.txt $(ECO_BUILD)/eco_figures.txt
+
+# the change list with 4% of the instances and one more added, which must fail
+test-check-eco-size: $(ECO_BUILD)/eco.odb
+	@mkdir -p $(ECO_BUILD)/cases
+	python3 tests/cases/oversized_eco.py $(ECO_BUILD)/eco_changes.txt $(ECO_BUILD)/eco_figures.txt $(ECO_BUILD)/cases/oversized_eco.txt
+	@if scripts/check_eco_size.py $(ECO_BUILD)/cases/oversized_eco.txt $(ECO_BUILD)/eco_figures.txt > $(ECO_BUILD)/cases/oversized_eco.log 2>&1; then \
+	  echo "the ECO size check passed an oversized change list"; exit 1; \
+	else grep "ECO SIZE FAIL" $(ECO_BUILD)/cases/oversized_eco.log; echo "the ECO size check rejected an oversized change list, as expected"; fi
+
+# both levels from a clean checkout: final views, the sign-off command and
+# every own check, each run whatever the others gave. The base's sign-off run
+# starts first and the own checks run beside it; with SIGNOFF_ARGS=--record
+# the ECO's run waits for it, since both write runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := check-four-state test-check-four-state check-floorplan test-check-floorplan \
   check-floorplan-routed check-scan-shift test-scan-shift clock-report test-clock-report check-tm2 test-check-tm2 \
-  check-power-sources views
-signoff: final
-	@failed=""; \
+  check-power-sources views check-eco-size test-check-eco-size
+ECO_OWN_CHECKS := check-floorplan-routed check-scan-shift clock-report check-tm2 check-power-sources views
+signoff: final eco
+	@failed=""; mkdir -p build/signoff; \
+	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb $(SIGNOFF_ARGS) > build/signoff/fofb.log 2>&1 & base=$$!; \
 	for target in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for target in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(ECO_BUILD)/final.odb BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) $$target \
+	    || failed="$$failed 125:$$target"; \
+	done; \
+	case "$(SIGNOFF_ARGS)" in *--record*) wait $$base || failed="$$failed signoff"; base="";; esac; \
+	signoff run signoff/fofb_125.toml -j $(NUM_THREADS) --out build/signoff/fofb_125 $(SIGNOFF_ARGS) > build/signoff/fofb_125.log 2>&1 \
+	  || failed="$$failed signoff-125"; \
+	if [ -n "$$base" ]; then wait $$base || failed="$$failed signoff"; fi; \
+	tail -n 40 build/signoff/fofb.log build/signoff/fofb_125.log; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every own check passed and the sign-off command gave its verdict"
+	echo "make signoff: every own check passed and the sign-off command gave its verdict on both levels"
 
 .PHONY: signoff

@@ -57,6 +57,10 @@ Stages
      - ``droute.tcl``
      - ``droute.odb``
      - detailed route, antenna check and repair rounds
+   * - ``make postroute``
+     - ``postroute.tcl``
+     - ``postroute.odb``
+     - slew, load and hold repair on the extracted wires, the touched nets routed again; the routed database is kept as read when nothing needs repair
    * - ``make final``
      - ``final.tcl``
      - ``final.odb``, ``final.gds``
@@ -65,6 +69,10 @@ Stages
      - ``views.tcl``
      - ``views/``
      - hand-off views: timing models at three corners (a session each), constraints of each mode, abstract LEF, netlist, SPEF, GDS
+   * - ``make eco``
+     - ``eco/timing_125.tcl``, ``postroute.tcl``, ``final.tcl``
+     - ``build/fofb_125/eco.odb``, ``final.odb``, ``final.gds``
+     - the 125 MHz round on the routed base, then fill and the final views as for the base
 
 ``NUM_THREADS`` (4 by default) sets the threads of every tool, ``LANES`` (2)
 the top-level parameter and ``CLK_CORE_PERIOD`` (8.333) the core period of
@@ -287,9 +295,52 @@ the time of an even reserve. On the global routes' parasitics, slew and load
 are repaired with margins of 20% and 40%, setup, and hold with a margin of 0.12 ns,
 because the memory data pins read about 0.07 ns less hold slack once extracted.
 Antennas are repaired with diodes, then the detailed router runs, with up to
-three further rounds of antenna repair. Fill is sg13g2_fill cells only, since
+three further rounds of antenna repair.
+
+The global routes' parasitics take Metal5 at 0.172 fF/um, the figure that
+``make wire-capacitance`` fits to the extracted nets of a routed database,
+since the platform's 0.086 fF/um left long Metal5 nets with half their load
+at repair.
+
+``make postroute`` repairs slew and load on the extracted wires with a margin
+of 20% each, since the sign-off extraction at the slow corner reads about 12%
+more load than the flow's nominal one. Setup and hold are repaired only where
+they miss, so a design that meets timing is left as routed. New and resized
+cells are legalized with every other cell locked in place, and their nets are
+routed again by incremental global and detailed routing, with the antenna
+rounds. Two faults of the tools shape this stage. Extraction in the routing
+session rewrites the wires in an order that the detailed router then takes for
+half a million violations, so the wires are extracted in a session of their
+own. The detailed router also cannot read back some of its own wires: where a
+segment at a pin off the routing grid carries an extension, it stops with
+DRT-1010 on a database read from disk. Every net with such a segment loses its
+wires before the router first reads the database and is routed again with the
+repaired ones. When nothing needs repair, the routed database is kept exactly
+as read.
+
+Fill is sg13g2_fill cells only, since
 the decap cells break the kit's M1.b rule. The GDS is streamed by KLayout from
 the DEF, and the SPEF is written and read back for the final reports.
+
+125 MHz ECO
+-----------
+
+The second stepping runs ``clk_core`` at 8.0 ns. The frozen RTL, netlist and
+scripts of the 120 MHz base stay as they are, so make rebuilds the base
+database, and the ECO is a round on a copy of the routed base in
+``build/fofb_125``. ``eco/timing_125.tcl`` reads ``build/fofb/final.odb``
+with the constraints at 8.0 ns and runs ``flow/postroute.tcl`` on it, so that
+only what misses 8.0 ns, or a slew or load limit, is repaired, with the same
+margins as the base. The I/O budgets keep their percentages of the period
+(3.2 and 2.8 ns) and the loop bound stays in cycles. ``make eco`` then places
+fill and writes the final views of the ECO database as for the base.
+
+The round writes ``eco_changes.txt``, one line for each added, resized or
+moved instance, and ``make check-eco-size`` fails when more than 4% of the
+base's instances (fill aside) are touched. Its sign-off configuration,
+``signoff/fofb_125.toml``, has the base's limits, the 8.0 ns period as a goal
+and a ``[frozen]`` table that holds ports, logic, clock tree, placement, pins,
+pin order, outline and the TopMetal1 straps to the base.
 
 Own checks on the final layout
 ------------------------------
@@ -321,6 +372,10 @@ Own checks on the final layout
      - ``scripts/power_sources.tcl``
      - ``signoff/fofb.power.toml`` differs from the feed points found on the final database
      - none; the file is rewritten by ``make power-sources``
+   * - ``check-eco-size``
+     - ``scripts/check_eco_size.py``
+     - the 125 MHz ECO touches more than 4% of the base's instances, fill aside
+     - ``test-check-eco-size``: the change list with 4% of the instances and one more added
 
 Nothing is drawn on TopMetal2, so the kit's TM2.bR rule has nothing to judge
 in the block. The design is one flat level, so there is no timing across
@@ -329,10 +384,14 @@ levels to check.
 Sign-off
 --------
 
-``make signoff`` builds the final database from a clean checkout, runs every
-own check above and ``signoff run signoff/fofb.toml`` into
-``build/signoff/fofb``, and fails if any of them fails. Each check runs
-whatever the others gave. The sign-off command exits 0 when everything that
+``make signoff`` builds the final database of the base and of the 125 MHz ECO
+from a clean checkout, runs every own check above, the routed-layout checks
+again on the ECO database (floorplan, scan shift, clock trees, TopMetal2, feed
+points, views), ``signoff run signoff/fofb.toml`` into ``build/signoff/fofb``
+and ``signoff run signoff/fofb_125.toml`` into ``build/signoff/fofb_125``, and
+fails if any of them fails. Each check runs whatever the others gave. The two
+sign-off runs go side by side, or one after the other with
+``SIGNOFF_ARGS=--record``, since both write ``runs/signoff.csv``. The sign-off command exits 0 when everything that
 failed is listed in ``signoff/pending``, so the target passing does not mean
 that the block is signed off: only the verdict SIGNOFF PASS does.
 

@@ -114,12 +114,25 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Memory data hold read 0.07 ns worse once extracted than on the global
 # routes, and repair_design judged slew and load on the same estimate.
 set groute_hold_margin 0.12
+# The platform's estimate gives Metal5 0.086 fF/um, and extraction of the
+# routed block reads 0.172 (make wire-capacitance), so long nets on
+# Metal5 were repaired against half their load. Metal2 to Metal4 read 0.12 to
+# 0.13 fF/um against an estimate of 0.17, which errs on the safe side.
+set metal5_capacitance 1.72e-04
 set groute_slew_margin 20
 set groute_cap_margin 40
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set antenna_rounds 3
+
+# post-route repair
+# The sign-off extraction at the slow corner reads about 12% more load than
+# the flow's nominal one (336 fF for 300 on one net), so slew and load are
+# repaired with 20% in hand.
+set postroute_slew_margin 20
+set postroute_cap_margin 20
+set postroute_hold_margin 0.0
 
 # The chip's TopMetal2 straps, as the integration notes give them, from the
 # block's lower edge.

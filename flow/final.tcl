@@ -1,5 +1,6 @@
 source flow/open.tcl
-read_db $build/droute.odb
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "postroute"}]
+read_db $build/$routed_stage.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 

@@ -3,6 +3,7 @@ read_db $build/test_hold.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_wire_parasitics
+set_layer_rc -layer Metal5 -capacitance $metal5_capacitance
 set_dont_use $dont_use
 set_routing_layers -signal $route_layers -clock $route_layers
 
