@@ -317,6 +317,11 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_final.inputs
 	$(call run_measured,env BUILD=$(ECO_BUILD) ROUTED_STAGE=eco CLK_CORE_PERIOD=$(ECO_PERIOD) $(OPENROAD) -exit -no_init,flow/final.tcl,final,$(ECO_BUILD))
 	@cat $(ECO_BUILD)/final_figures.txt
 
+# the 125 MHz views, as make views writes the base's
+.PHONY: views-125
+views-125: $(ECO_BUILD)/final.odb
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/final.odb BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) views
+
 check-eco-size: $(ECO_BUILD)/eco.odb
 	scripts/check_eco_size.py $(ECO_BUILD)/eco_changes.txt $(ECO_BUILD)/eco_figures.txt
 

@@ -340,7 +340,10 @@ moved instance, and ``make check-eco-size`` fails when more than 4% of the
 base's instances (fill aside) are touched. Its sign-off configuration,
 ``signoff/fofb_125.toml``, has the base's limits, the 8.0 ns period as a goal
 and a ``[frozen]`` table that holds ports, logic, clock tree, placement, pins,
-pin order, outline and the TopMetal1 straps to the base.
+pin order, outline and the TopMetal1 straps to the base. Its start is the
+base's DEF, since a round that touches nothing leaves a database equal to the
+base's, which the check refuses as its own start. The power workload runs the
+bench at 8.0 ns.
 
 Own checks on the final layout
 ------------------------------

@@ -76,14 +76,14 @@ tree's.
      - mean insertion delay over its registers, slow corner
      - the same, fast corner
    * - ``clk_core``
-     - 3.57 ns
+     - 3.56 ns
      - 1.59 ns
    * - ``clk_slow``
-     - 3.29 ns
+     - 3.30 ns
      - 1.47 ns
 
-These figures are from the freeze route (``make clock-report`` on its routed
-database, extracted wires). In test mode ``clk_scan`` reaches the registers
+These figures are from the closure route (``make clock-report`` on its routed
+database, extracted wires), and hold for both steppings. In test mode ``clk_scan`` reaches the registers
 after 3.69 ns on average at the slow corner. The chip balances its own registers that talk to the block to these
 figures. The block's port budgets count from the mean arrival at its
 registers, so the figures above are also the reference of every port delay.
@@ -140,10 +140,25 @@ slow domain. ``test_mode`` is held at 1 for the whole test, ``scan_en`` is 1
 to shift and 0 for the capture cycle, and ``clk_scan`` clocks both. The
 memories' BIST inputs are tied inactive.
 
+Second stepping at 125 MHz
+--------------------------
+
+The second stepping is the same block with ``clk_core`` at 8.0 ns, closed by a
+timing ECO on the routed 120 MHz database. Outline, pins and their order,
+memories, the power grid, the clock roots and the scan chains are those of the
+first stepping, and its logic is equivalent. The port budgets keep their
+shares of the period (3.2 ns for ``ingress_*`` and 2.8 ns for ``fast_*``), and
+``clk_slow`` and ``clk_scan`` are unchanged. The ECO's change list,
+``build/fofb_125/eco_changes.txt``, names every added, resized or moved
+instance. The present ECO touches none of the 86,245 instances of the base,
+since the base already meets 8.0 ns (closure route record in ``runs/``).
+
 Delivered views
 ---------------
 
-``make views`` writes the views into ``build/fofb/views``:
+``make views`` writes the views of the first stepping into
+``build/fofb/views``, and ``make views-125`` those of the second into
+``build/fofb_125/views``:
 
 .. list-table::
    :header-rows: 1

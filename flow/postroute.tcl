@@ -12,8 +12,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # The routed nets keep their global route guides, which the incremental
-# route starts from. grt::have_routes is not used to check this: it makes the
-# incremental route lay out every net again.
+# route starts from. grt::have_routes is not used to check this, because after
+# it the incremental route rewrote the guides of every net.
 set guided 0
 foreach net [[ord::get_db_block] getNets] {
   if {[llength [$net getGuides]] > 0} { incr guided }
@@ -63,9 +63,9 @@ foreach net [$block getNets] {
 }
 foreach net [dict values $extended_nets] { odb::dbWire_destroy [$net getWire] }
 
-# Every routed cell is locked before the incremental global route starts, so
-# that only new and resized cells are legalized. Changing a cell's status
-# while that route runs would mark all its nets for routing again.
+# Every routed cell is locked before the incremental global route starts and
+# unlocked after it ends, so that only new and resized cells are legalized and
+# the route sees no other change.
 set locked {}
 foreach name [dict keys $start_cells] {
   set inst [$block findInst $name]

@@ -7,8 +7,9 @@ the worst hold slack at the fast corner, unrepaired before the tree. Overflow
 is the placer's estimate of overflowed routing tiles. Area is standard cells
 and macros.
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run and
-is written by ``signoff run signoff/fofb.toml --record``.
+``runs/signoff.csv`` holds the main figures of the last sign-off runs of both
+levels and is written by ``signoff run signoff/fofb.toml --record`` and
+``signoff run signoff/fofb_125.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,36 @@ is written by ``signoff run signoff/fofb.toml --record``.
      - 0 (sign-off drc)
      - 2,490,170
      - `RTL freeze and the frozen outline`_
+   * - freeze route, clean checkout
+     - 2
+     - GDS, sign-off
+     - +0.976 (sign-off)
+     - 0
+     - +0.018 (shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,490,170
+     - `Closure of the base and the 125 MHz ECO`_
+   * - closure route (120 MHz)
+     - 2
+     - GDS, sign-off
+     - +0.987 (sign-off)
+     - 0
+     - +0.024 (shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,491,356
+     - `Closure of the base and the 125 MHz ECO`_
+   * - 125 MHz ECO
+     - 2
+     - GDS, sign-off
+     - +0.654 (sign-off, 8.0 ns)
+     - 0
+     - +0.024 (shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,491,356
+     - `Closure of the base and the 125 MHz ECO`_
 
 .. include:: trial-synthesis.rst
 
@@ -113,3 +144,5 @@ is written by ``signoff run signoff/fofb.toml --record``.
 .. include:: second-route.rst
 
 .. include:: freeze-route.rst
+
+.. include:: closure.rst

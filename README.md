@@ -17,10 +17,12 @@ in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 
 ![routed layout on the frozen outline](doc/images/fofb_routed.png)
 
-**The design is not signed off.** The RTL is frozen, and the block has been
-built from a clean checkout to GDS on the frozen 4,109 x 1,174 um outline and
-run through the whole sign-off. Two capacitance items and the 125 MHz ECO are
-still open; `signoff/pending` lists each miss with its figure.
+The RTL is frozen, and the block is built on the frozen 4,109 x 1,174 um
+outline. The 120 MHz base gives SIGNOFF PASS (`signoff/fofb.toml`, closure
+route). **The 125 MHz ECO level is not signed off yet:** every check of
+`signoff/fofb_125.toml` has passed on its database, but in two runs (a whole
+run that failed three checks on its configuration, and those three after the
+fix), not in one whole run with one verdict.
 
 ## Targets
 
@@ -29,18 +31,20 @@ named, recorded in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup in `func` | 8.333 ns | WNS +0.976 ns in sign-off, extracted | freeze route |
+| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +0.987 ns in sign-off, extracted | closure route |
+| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +0.654 ns in sign-off, extracted | 125 MHz ECO |
+| instances touched by the ECO | 4% | 0 of 86,245 | 125 MHz ECO |
 | paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | freeze route, placement |
-| hold, every mode and corner | no violation | worst +0.018 ns (`shift` and `capture`, fast corner) | freeze route |
+| hold, every mode and corner | no violation | worst +0.024 ns (`shift` and `capture`, fast corner), the same in the ECO | closure route |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
 | cells | 62,000 (planned 31,000); synthesis may hold 1.5 times that | 66,883 logic cells at LANES = 2, size check passes | freeze route, synthesis |
-| utilization at RTL freeze, placed | 52% | 51.7% of the frozen core; 54.2% routed | freeze route |
+| utilization at RTL freeze, placed | 52% | 51.7% of the frozen core; 54.2% routed | freeze route, closure route |
 | outline | 3.5:1 | 4,109 x 1,174 um | freeze route |
-| static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | freeze route |
-| slew, capacitance, fanout | Liberty's and the constraints' | two pins over their capacitance limit | freeze route |
-| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | freeze route |
-| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | freeze route |
+| static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | closure route |
+| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst load 285.8 fF of 300 | closure route |
+| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | closure route |
+| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | closure route |
 
 ## RTL freeze
 
@@ -58,6 +62,7 @@ database and 54.2% on the routed one (freeze route).
 | `model/`, `tb/` | transaction-level reference model and the self-checking testbench (seven runs) |
 | `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
+| `eco/` | the 125 MHz ECO round on the routed base |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/`, `tests/` | own checks and their failing cases |
 | `doc/` | specification, interface, integration notes, design review, flow |
@@ -81,16 +86,19 @@ placement with the floorplan check and its three failing cases; the timing of
 the three modes and the 7.0 ns target report; and `signoff run --early` on the
 placed database. It takes about 12 minutes on 8 threads.
 
-`make signoff` builds the level from the RTL to GDS and the hand-off views,
-runs every own check (scan shift through all nine chains, four-state
-simulation, floorplan and utilization on the placed and routed databases, clock
-tree targets, TopMetal2, feed points), each with its failing case, and then the
-sign-off command, and fails if any of them fails. From a clean checkout on 8
-threads the flow took about 48 minutes, the own checks about 20 and the
-sign-off command 70 (DRC alone 69); the freeze route record in `runs/` says how
-that run was made. `make views` writes the hand-off views (GDS,
-LEF, Liberty at three corners, netlist, SPEF and the mode constraints) into
-`build/fofb/views`. Single stages are `make synth`, `floorplan`, `scan`, `pdn`,
-`place`, `cts`, `test-hold`, `groute`, `droute` and `final`; `BUILD` (default
-`build/fofb`), `NUM_THREADS` (4) and `LANES` (2) can be set on the command
-line. Results repeat exactly only at one thread count; the recorded runs use 8.
+`make signoff` builds the 120 MHz base from the RTL to GDS and the 125 MHz
+ECO on its routed database, writes the hand-off views of both, runs every own
+check (scan shift through all nine chains, four-state simulation, floorplan
+and utilization on the placed and routed databases, clock tree targets,
+TopMetal2, feed points, the ECO's instance count), each with its failing case,
+and then the sign-off command on both levels, and fails if any of them fails.
+From a clean checkout on 8 threads the base flow takes about 60 minutes and
+the ECO about 3; the base's sign-off run takes about 85 minutes, nearly all
+of it DRC, with the own checks beside it. `make views` and `make views-125`
+write the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF
+and the mode constraints) into `build/fofb/views` and `build/fofb_125/views`.
+Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
+`test-hold`, `groute`, `droute`, `postroute`, `final` and `eco`; `BUILD`
+(default `build/fofb`), `NUM_THREADS` (4) and `LANES` (2) can be set on the
+command line. Results repeat exactly only at one thread count; the recorded
+runs use 8, and the closure route gave the same layout at 6.
