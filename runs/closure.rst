@@ -110,9 +110,19 @@ start is now the base's DEF, written from the same database, and the power
 workload is given the 8.0 ns period. Those three checks then passed
 (``--only frozen,power,ir``): nothing added, removed, resized or moved, no net
 rerouted, 56.0 mW, IR drop 0.132% (1.58 mV).
-The other 27 checks had passed in the whole run on the same database. A whole
-run with the corrected configuration has not ended yet, so the ECO level has
-no verdict of its own.
+The other 27 checks had passed in the whole run on the same database.
+
+``make signoff NUM_THREADS=8`` from a clean checkout of commit 8e048a2 built
+both levels (base flow 61 minutes, ECO 3), passed every own check on both, and
+its base sign-off run gave SIGNOFF PASS with 30 checks, the recorded figures
+compared within their bounds (``record 19 of 19 items passed``). Its ECO
+sign-off run, with the configuration before the fix above, was stopped, and
+make with it.
+
+A whole run of the corrected ECO configuration (``-j 8``, without
+``--record``) then gave its verdict on the same ECO database::
+
+    SIGNOFF PASS fofb_125: 31 passed; not applicable: rebuilt, levels, faults
 
 Results
 ~~~~~~~

@@ -19,10 +19,9 @@ in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 
 The RTL is frozen, and the block is built on the frozen 4,109 x 1,174 um
 outline. The 120 MHz base gives SIGNOFF PASS (`signoff/fofb.toml`, closure
-route). **The 125 MHz ECO level is not signed off yet:** every check of
-`signoff/fofb_125.toml` has passed on its database, but in two runs (a whole
-run that failed three checks on its configuration, and those three after the
-fix), not in one whole run with one verdict.
+route, also from a clean checkout), and the 125 MHz ECO gives SIGNOFF PASS
+(`signoff/fofb_125.toml`, 125 MHz ECO). The ECO touches no instance of the
+base, which already meets 8.0 ns.
 
 ## Targets
 
