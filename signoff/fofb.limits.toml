@@ -65,3 +65,8 @@ max = 161
 figure = "engine_slots"
 value = "bench_vector_cycles * bench_lanes"
 max = 5120
+
+# outline fixed at RTL freeze: 4,109 x 1,174 um, 52% of the core filled on the placed database
+[[goal]]
+figure = "die_area_um2"
+max = 4824000
