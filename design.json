@@ -38,7 +38,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=saturation",
       "+test=reset_core",
-      "+test=reset_fifo"
+      "+test=reset_fifo",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

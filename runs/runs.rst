@@ -146,3 +146,5 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
 .. include:: freeze-route.rst
 
 .. include:: closure.rst
+
+.. include:: mutants.rst

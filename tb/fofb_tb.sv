@@ -105,6 +105,15 @@ module fofb_tb;
   longint      reset_release_sample;
   bit          release_watch;
 
+  // test mode, where the bench drives the ports on clk_scan
+  bit          scan_phase;
+  logic [63:0] scan_beats [$];
+  logic [31:0] scan_expected [$];
+  bit          scan_taken;
+  int          scan_accepted;
+  int          scan_slow_words;
+  longint      scan_cycle;
+
   function automatic real rand01();
     return real'($urandom_range(0, 9999)) / 10000.0;
   endfunction
@@ -152,6 +161,7 @@ module fofb_tb;
   endtask
 
   task automatic core_drive();
+    if (scan_phase) return;
     if (offer_valid && offer_taken) offer_valid = 0;
     offer_taken = 0;
     if (!offer_valid && rst_core_n && in_queue.size() > 0) begin
@@ -170,6 +180,10 @@ module fofb_tb;
     bit          transfer;
 
     cycle++;
+    if (scan_phase) begin
+      -> core_tick;
+      return;
+    end
 
     if (rst_core_n) core_low_samples = 0;
     else core_low_samples++;
@@ -261,9 +275,9 @@ module fofb_tb;
     forever begin
       @(posedge clk_slow);
       #2.5;
-      slow_ready = ($urandom_range(0, 99) < slow_percent);
+      if (!scan_phase) slow_ready = ($urandom_range(0, 99) < slow_percent);
       #20.0;
-      slow_sample();
+      if (!scan_phase) slow_sample();
     end
   endtask
 
@@ -1059,6 +1073,250 @@ module fofb_tb;
     summary("slow and core resets at the FIFO");
   endtask
 
+  // test mode: inputs change a quarter period after the falling edge of clk_scan,
+  // outputs are sampled a quarter period before its rising edge
+  task automatic scan_sample();
+    string text;
+    scan_cycle++;
+    if ($isunknown({ingress_ready, fast_valid, slow_valid, scan_out}))
+      fail($sformatf("unknown output in test mode at %0t: ingress_ready %b fast_valid %b slow_valid %b scan_out %b", $time, ingress_ready, fast_valid, slow_valid, scan_out));
+    if (ingress_valid && ingress_ready === 1'b1) begin
+      scan_taken = 1;
+      scan_accepted++;
+    end
+    if (fast_valid === 1'b1 && fast_ready) begin
+      if (scan_expected.size() == 0) fail($sformatf("unexpected fast word %h in test mode at %0t", fast_data, $time));
+      else if (fast_data !== scan_expected[0]) fail($sformatf("fast word in test mode at %0t: expected %h, seen %h", $time, scan_expected[0], fast_data));
+      else void'(scan_expected.pop_front());
+    end
+    if (slow_valid === 1'b1 && slow_ready) begin
+      if ($isunknown(slow_data)) fail($sformatf("unknown slow_data %h in test mode at %0t", slow_data, $time));
+      text = model.check_slow(slow_data);
+      if (text != "") fail($sformatf("%s, in test mode at %0t", text, $time));
+      scan_slow_words++;
+    end
+  endtask
+
+  task automatic scan_drive();
+    if (scan_taken) void'(scan_beats.pop_front());
+    scan_taken = 0;
+    ingress_valid = scan_beats.size() > 0;
+    if (ingress_valid) ingress_data = scan_beats[0];
+  endtask
+
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      #10.0;
+      scan_sample();
+      clk_scan = 1'b1;
+      #20.0;
+      clk_scan = 1'b0;
+      #10.0;
+      scan_drive();
+    end
+  endtask
+
+  task automatic scan_read(logic [13:0] address);
+    logic [15:0] mask;
+    logic [15:0] value;
+    value = model.peek(address, mask);
+    if (mask != 16'hFFFF) fail($sformatf("read of %h in test mode has no exact value", address));
+    scan_beats.push_back(read_beat(address));
+    scan_expected.push_back({2'b01, address, value});
+    scan_drive();
+  endtask
+
+  task automatic scan_settle(string what, int limit = 200);
+    int count;
+    count = 0;
+    while (scan_beats.size() != 0 || scan_expected.size() != 0) begin
+      scan_cycles(1);
+      if (++count > limit) fail($sformatf("%s: %0d beats and %0d words still expected after %0d clk_scan cycles", what, scan_beats.size(), scan_expected.size(), limit));
+    end
+  endtask
+
+  // the muxes switch while clk_scan and both functional clocks are low, so no domain sees an extra edge
+  task automatic enter_test_mode();
+    @(core_tick);
+    scan_phase = 1;
+    ingress_valid = 0;
+    scan_beats = {};
+    scan_expected = {};
+    scan_taken = 0;
+    @(negedge clk_slow);
+    if (clk_core) @(negedge clk_core);
+    clk_scan = 0;
+    scan_en = 0;
+    test_mode = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk_slow);
+    if (clk_core) @(negedge clk_core);
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    ingress_valid = 0;
+    offer_valid = 0;
+    offer_taken = 0;
+    head_presented = 0;
+    previous_fast_stall = 0;
+    previous_slow_stall = 0;
+    chain_used = 0;
+    @(core_tick);
+    scan_phase = 0;
+  endtask
+
+  task automatic test_test_mode();
+    logic [13:0] target;
+    logic [15:0] mask;
+    logic [15:0] marker;
+    bit          moved;
+    logic [66:0] held_outputs;
+    longint      mark;
+    start();
+
+    // increments of one window wait at the slow port
+    load_golden(4, 2000);
+    load_matrix(0, 4, 3000);
+    load_projection(2000);
+    load_gains();
+    end_wait();
+    drain("load");
+    slow_percent = 0;
+    finish_window(4);
+    drain("window");
+    wait_cycles(3000);
+    if (slow_valid !== 1'b1) fail("no increment waits at the slow port before test mode");
+    enter_test_mode();
+    fast_ready = 1;
+    slow_ready = 1;
+
+    // clk_scan held: neither functional clock may move a domain
+    held_outputs = {ingress_ready, fast_valid, slow_valid, slow_data};
+    scan_read(ADDR_LANES);
+    repeat (48) begin
+      #(period_ns);
+      if ({ingress_ready, fast_valid, slow_valid, slow_data} !== held_outputs)
+        fail($sformatf("outputs moved in test mode with clk_scan held, at %0t", $time));
+    end
+
+    // clk_scan clocks both domains: the read is answered and the window drains
+    scan_settle("read in test mode", 100);
+    mark = scan_cycle;
+    while (!model.slow_complete()) begin
+      scan_cycles(1);
+      if (scan_cycle - mark > 20000)
+        fail($sformatf("slow port in test mode: %0d increments of the window seen after %0d clk_scan cycles", model.next_index, scan_cycle - mark));
+    end
+    if (scan_slow_words == 0) fail("no increment sent in test mode");
+
+    // A reset pulse between clk_scan edges must cancel the coefficient read in flight. The FIFO
+    // write side stays stopped after such a pulse, until a reset with clk_scan running.
+    marker = model.peek(14'h1000, mask);
+    target = 14'h0001;
+    while (model.peek(target, mask) == marker || model.peek(target, mask) == model.peek(14'h1800, mask)) target = target + 14'd1;
+    for (int delay = 0; delay < 6; delay++) begin
+      mark = scan_accepted;
+      scan_beats.push_back(read_beat(14'h1000));
+      scan_drive();
+      while (scan_accepted == mark) scan_cycles(1);
+      scan_cycles(delay);
+      #5.0;
+      rst_core_n = 0;
+      #10.0;
+      rst_core_n = 1;
+      model.core_reset();
+      scan_read(target);
+      scan_settle($sformatf("read after a reset pulse %0d cycles into a read", delay), 100);
+      scan_cycles(24);
+    end
+
+    // the core reset pin acts at once, without a clock edge
+    fast_ready = 0;
+    scan_read(ADDR_CONTROL);
+    mark = scan_cycle;
+    while (!(fast_valid === 1'b1 && ingress_ready === 1'b1)) begin
+      scan_cycles(1);
+      if (scan_cycle - mark > 60) fail("read response not waiting at the fast port in test mode");
+    end
+    #5.0;
+    rst_core_n = 0;
+    rst_slow_n = 0;
+    #1.0;
+    if (ingress_ready !== 1'b0 || fast_valid !== 1'b0)
+      fail($sformatf("ingress_ready %b fast_valid %b with rst_core_n low and no clk_scan edge in test mode", ingress_ready, fast_valid));
+    scan_expected = {};
+    model.core_reset();
+    for (int n = 0; n < 16; n++) begin
+      scan_cycles(1);
+      if (ingress_ready !== 1'b0 || fast_valid !== 1'b0 || (n >= stop_samples && slow_valid !== 1'b0))
+        fail($sformatf("ingress_ready %b fast_valid %b slow_valid %b, %0d clk_scan cycles into a reset in test mode", ingress_ready, fast_valid, slow_valid, n + 1));
+    end
+    rst_core_n = 1;
+    rst_slow_n = 1;
+    fast_ready = 1;
+    scan_cycles(3);
+    if (ingress_ready !== 1'b1) fail("ingress_ready low three clk_scan cycles after a reset in test mode");
+    scan_read(ADDR_FRAMES);
+    scan_read(ADDR_CONTROL);
+    scan_read(hist_address(1, 4 * 17 + 1, 3));
+    scan_settle("reads after a reset in test mode");
+
+    // shift: the stitched netlist's chains hold 53 to 1,156 flip-flops, so after 1,200 zeros
+    // scan_out reads low there too, for a few cycles of any scan_in
+    fast_ready = 0;
+    slow_ready = 0;
+    scan_en = 1;
+    scan_in = '0;
+    scan_cycles(1200);
+    for (int n = 0; n < 8; n++) begin
+      if (scan_out !== '0) fail($sformatf("scan_out %b after the chains were flushed with zeros", scan_out));
+      scan_in = 9'($urandom);
+      scan_cycles(1);
+    end
+
+    // capture, then both reset pins held and released
+    scan_en = 0;
+    scan_in = '0;
+    scan_cycles(4);
+    rst_core_n = 0;
+    rst_slow_n = 0;
+    #1.0;
+    if (ingress_ready !== 1'b0 || fast_valid !== 1'b0) fail("outputs not cleared at once by the reset pins after a capture");
+    model.core_reset();
+    scan_cycles(16);
+    if (slow_valid !== 1'b0) fail("slow_valid high with both reset pins low in test mode");
+    rst_core_n = 1;
+    rst_slow_n = 1;
+    fast_ready = 1;
+    slow_ready = 1;
+    scan_cycles(3);
+    if (ingress_ready !== 1'b1) fail("ingress_ready low three clk_scan cycles after a reset that followed a capture");
+    scan_read(ADDR_LANES);
+    scan_read(ADDR_SAMPLE);
+    scan_read(hist_address(0, 4 * 5, 2));
+    scan_settle("reads after the capture");
+    moved = 0;
+    for (int n = 0; n < 32; n++) begin
+      scan_cycles(1);
+      if (fast_valid !== 1'b0 || slow_valid !== 1'b0) moved = 1;
+    end
+    if (moved) fail("fast or slow port active after the reset that followed a capture");
+    leave_test_mode();
+
+    // functional again, after a reset with both clocks running
+    core_reset(200.0, 1);
+    after_core_reset("after test mode");
+    load_golden(4, 2000);
+    load_matrix(0, 4, 3000);
+    load_gains();
+    end_wait();
+    short_frames(3, 4);
+    drain("frames after test mode");
+    summary($sformatf("%0d increments and %0d clk_scan cycles in test mode", scan_slow_words, scan_cycle));
+  endtask
+
   bit  go = 0;
   real limit_ns = 6.0e6;
 
@@ -1119,6 +1377,13 @@ module fofb_tb;
     gap_checks = 0;
     reset_release_sample = 0;
     release_watch = 0;
+    scan_phase = 0;
+    scan_beats = {};
+    scan_expected = {};
+    scan_taken = 0;
+    scan_accepted = 0;
+    scan_slow_words = 0;
+    scan_cycle = 0;
 
     if ($value$plusargs("period_ns=%f", period_ns)) known = 1;
     if ($value$plusargs("test=%s", test_name)) known = 1;
@@ -1138,6 +1403,7 @@ module fofb_tb;
       "saturation": test_saturation();
       "reset_core": test_reset_core();
       "reset_fifo": test_reset_fifo();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
