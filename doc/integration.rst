@@ -57,7 +57,14 @@ from west to east and from south to north.
      - 2.10 um
      - ``clk_core``, ``clk_slow``, ``clk_scan``, ``rst_core_n``, ``rst_slow_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
 
-The exact coordinates are in the block's DEF and LEF.
+The pin order of each side is committed in ``doc/pin_order`` as ``north.txt``
+(``ingress_*``, for the BPM aggregator), ``south.txt`` (``fast_*``, for the
+corrector link block), ``east.txt`` and ``west.txt``. Each row gives the port,
+its layer, its centre along the edge in um from the block's origin and its
+width, in order of increasing coordinate. The files are written from the
+routed database by ``make pin-orders`` and copied there by
+``make update-pin-orders``. Sign-off compares them with the ones just built
+for both steppings, since the ECO may not move a pin.
 
 Clocks
 ------
@@ -184,3 +191,11 @@ clock-to-output and would hide hold misses at the chip level. The models'
 arcs start at the ports, with no driver assumed outside the block. The
 parasitics are one extraction at nominal wire dimensions, and the sign-off
 timing of the block uses its own corner extractions.
+
+``make read-views`` reads a stepping's views back in a fresh OpenROAD session:
+the abstract with the kit's technology LEF, each timing model, the netlist
+linked against the kit's cells and memories, and the parasitics annotated on
+that netlist. Its ports must agree across abstract, models and netlist, and
+every net with a load must carry parasitics. ``make compare-views`` holds the
+second stepping's views against the first's and fails on any instance that
+differs without being named in the ECO's change list.

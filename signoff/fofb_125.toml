@@ -120,3 +120,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the power grid and stitched after global placement"
+
+# pin order of each edge, as committed for the neighbouring blocks
+[[rebuilt]]
+committed = "doc/pin_order/*.txt"
+built = "build/fofb_125/pin_order/*.txt"
