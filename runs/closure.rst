@@ -162,3 +162,16 @@ Results
      - none
      - 3 buffers added
      - none
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+.. image:: images/closure_density.png
+   :alt: standard-cell density of the closure route over the frozen outline
+
+The density map is written by ``make pictures`` from the routed base and copied
+here by ``make update-pictures``. It gives the standard-cell area, fill cells
+left out, as a share of the row area in each 20 x 20 um bin: 40.8% on average
+over the bins and 100% at most, with 120 bins over 90%. The densest bins lie
+along the inner edges of the memory rows, and the channels between coef1 and
+coef2 and between hist_y and proj_x are nearly empty.
