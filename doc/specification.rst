@@ -53,11 +53,233 @@ Sizes
    * - compensator state
      - integrator, two IIR states and the window sum, 32 bits each, per corrector
    * - MAC lanes L
-     - parameter ``LANES``: 2, 4 or 8, since L must divide 64; 4 is the plan
+     - parameter ``LANES``: 2, 4 or 8, since L must divide 64; the block is built at 2, the smallest count that meets the engine rate
    * - beat interval
-     - 64/L cycles, 16 at L = 4
+     - 64/L cycles, 32 at L = 2
    * - sample
      - 3,000 cycles at 120 MHz, 3,125 at 125 MHz
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of the block was about 31,000 cells. The planned size is
+now the freeze synthesis of the frozen RTL at L = 2 (``make synth``), which
+gives 66,892 logic cells, 9,299 of them flip-flops. Logic cells are counted as
+the synthesis report counts them: every cell except buffers and ties, with
+flip-flops and the nine memory macros included.
+
+That synthesis is flat, so the counts by unit below come from a second
+synthesis of the same RTL with the same settings in which every instance is
+kept as a module (``make unit-counts``). Gates are the logic cells other than
+flip-flops and macros. A row leaves out the modules that have rows of their
+own, so the rows add up to the totals. Prefix adders are counted in the module
+that contains them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - gates each
+     - flip-flops each
+     - gates
+     - flip-flops
+   * - ``ingress``
+     - 1
+     - 625
+     - 222
+     - 625
+     - 222
+   * - ``reference``, golden wrapper aside
+     - 1
+     - 491
+     - 92
+     - 491
+     - 92
+   * - ``matrix_engine``, broadcast, gather return and pass timing
+     - 1
+     - 210
+     - 297
+     - 210
+     - 297
+   * - ``bank_group``, lower group of a plane, lane aside
+     - 2
+     - 3,305
+     - 725
+     - 6,610
+     - 1,450
+   * - ``bank_group``, upper group of a plane
+     - 2
+     - 3,290
+     - 683
+     - 6,580
+     - 1,366
+   * - ``lane_multiplier``, 16 x 16
+     - 2
+     - 2,347
+     - 51
+     - 4,694
+     - 102
+   * - ``compensator``, port schedule, cleared flags and counters
+     - 1
+     - 2,599
+     - 684
+     - 2,599
+     - 684
+   * - ``compensator_plane``, multipliers aside
+     - 2
+     - 4,188
+     - 603
+     - 8,376
+     - 1,206
+   * - ``pipelined_multiplier``, 32 x 16, in the compensator planes
+     - 4
+     - 5,973
+     - 135
+     - 23,892
+     - 540
+   * - ``projection``, multiplier aside
+     - 1
+     - 3,734
+     - 596
+     - 3,734
+     - 596
+   * - ``pipelined_multiplier``, 32 x 16, in the projection
+     - 1
+     - 6,680
+     - 148
+     - 6,680
+     - 148
+   * - ``fast_egress``
+     - 1
+     - 2,304
+     - 271
+     - 2,304
+     - 271
+   * - ``slow_egress``
+     - 1
+     - 102
+     - 33
+     - 102
+     - 33
+   * - ``control``
+     - 1
+     - 1,026
+     - 339
+     - 1,026
+     - 339
+   * - ``async_fifo``, synchronizers aside
+     - 1
+     - 1,203
+     - 274
+     - 1,203
+     - 274
+   * - ``sync_bit``
+     - 12
+     - 0
+     - 2
+     - 0
+     - 24
+   * - ``reset_sync``
+     - 1
+     - 4
+     - 2
+     - 4
+     - 2
+   * - ``sram_512x64``
+     - 6
+     - 33
+     - 204
+     - 198
+     - 1,224
+   * - ``sram_256x64``
+     - 2
+     - 414
+     - 203
+     - 828
+     - 406
+   * - ``sram_256x32``
+     - 1
+     - 222
+     - 107
+     - 222
+     - 107
+   * - ``clock_gate``
+     - 67
+     - 1
+     - 0
+     - 67
+     - 0
+   * - ``clock_mux``
+     - 2
+     - 1
+     - 0
+     - 2
+     - 0
+   * - ``fofb``, read data OR
+     - 1
+     - 70
+     - 0
+     - 70
+     - 0
+   * - total
+     -
+     -
+     -
+     - 70,517
+     - 9,383
+
+With their submodules and memory wrappers the matrix engine comes to 22,325
+logic cells (4,031 flip-flops), the compensator to 38,535 (2,836) and the
+projection to 11,635 (1,152).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hierarchical count, ``make unit-counts``
+     - freeze synthesis, ``make synth``
+   * - logic cells
+     - 79,909
+     - 66,892
+   * - flip-flops
+     - 9,383
+     - 9,299
+   * - memory macros
+     - 9
+     - 9
+   * - buffers
+     - 3,769
+     - 71,544
+   * - ties
+     - 62
+     - 2
+
+The hierarchical count is 13,017 logic cells (19%) above the flat one because
+each module is mapped without its neighbours. The 42 prefix adders come to
+18,769 cells as modules of their own, while the flat synthesis merges each
+with the carry-save rows that feed it and removes the sum bits that nothing
+reads, such as the low 13 bits of each compensator multiplier's 48-bit sum.
+The flat synthesis also merges registers that are equal in two modules, such as
+the slot pipeline of each upper bank group and that of the lower group beside
+it, and so has 84 fewer flip-flops. The floorplan stage removes all 71,544 of
+its buffers (``RSZ-0026``), so they never reach the layout.
+
+The size is about twice the estimate mainly because of the arithmetic. The
+five 32 x 16 multipliers, two in each compensator plane and one in the
+projection, come to 31,260 logic cells, as much as the whole estimate. Each is
+built from four 8 x 16 carry-save slices with a 26-bit prefix adder each, a
+carry-save merge of the slices and the addend, and a 48-bit prefix adder,
+because the generic multiply maps to a chain of adders that misses 7.0 ns. Each
+compensator plane adds four 37-bit prefix adders (520 cells each) and the
+saturation of its state words. The matrix engine keeps its 64 accumulators of
+32 bits in flip-flops (2,048), and each bank group reads its 16 through two
+16-to-1 selects of 32 bits, one for the accumulate and one for the gather. The
+pin and capture registers of the nine memories add 1,737 flip-flops. The fast
+egress prepares both outcomes of the pop for each of its eight words, so that
+the late ``fast_ready`` drives only the last select, which gives 2,304 gates
+for a queue of 256 bits. The 256-word wrappers load their data and mask pins
+only on a write, which costs 414 and 222 gates against 33 in ``sram_512x64``.
 
 Arithmetic widths
 ~~~~~~~~~~~~~~~~~
@@ -267,11 +489,11 @@ The budget holds at 125 MHz, since the bound stays in cycles. A beat that
 waited in a buffer behind an earlier beat would add up to 64/L cycles for each
 queued beat, which a 12-cycle margin cannot take, so ``ingress_ready`` is high
 only in a cycle after which the engine can start the beat at once. With the stream always valid a
-vector takes 80 x 64/L cycles (1,280 at L = 4). The first beat of the next frame
+vector takes 80 x 64/L cycles (2,560 at L = 2). The first beat of the next frame
 is held until the previous pass has written its last state word, about 150
 cycles after the last beat, which keeps two passes off the history port and the
-next frame's terms out of accumulators not yet gathered. A frame every 1,430
-cycles can be sustained against 3,000. The figures for L = 8, 4 and 2 are 790,
+next frame's terms out of accumulators not yet gathered. At L = 2 a frame every
+2,710 cycles can be sustained against 3,000. The figures for L = 8, 4 and 2 are 790,
 1,430 and 2,710 cycles.
 
 Frame tracking
