@@ -107,6 +107,13 @@ cell-counts:
 	for lanes in 2 4 8; do $(MAKE) synth LANES=$$lanes BUILD=$(BUILD)/lanes$$lanes || exit 1; done
 	@for lanes in 2 4 8; do echo "LANES=$$lanes: $$(tr '\n' ' ' < $(BUILD)/lanes$$lanes/synth_cells.txt)"; done
 
+# cells of each unit from a synthesis that keeps the hierarchy, apart from the flow
+.PHONY: unit-counts
+unit-counts:
+	@mkdir -p $(BUILD)/unit_counts
+	$(call run,$(YOSYS) -c,scripts/unit_counts.tcl,unit_counts/unit_counts)
+	@cat $(BUILD)/unit_counts/units.txt
+
 clean:
 	rm -rf $(BUILD)
 
@@ -276,6 +283,49 @@ views: $(BUILD)/final.odb
 	  test -s $(BUILD)/views/$$file || { echo "view $$file was not written"; exit 1; }; \
 	done; ls -l $(BUILD)/views
 
+# pin order of each edge for the neighbouring blocks, committed in doc/pin_order
+.PHONY: pin-orders update-pin-orders
+pin-orders: $(BUILD)/final.odb
+	$(OPENROAD) -exit -no_init -no_splash scripts/pin_order.tcl > $(BUILD)/pin_order.log 2>&1 || { tail -n 20 $(BUILD)/pin_order.log; exit 1; }
+	@cat $(BUILD)/pin_order.log
+
+update-pin-orders: pin-orders
+	mkdir -p doc/pin_order
+	cp $(BUILD)/pin_order/north.txt $(BUILD)/pin_order/south.txt $(BUILD)/pin_order/east.txt $(BUILD)/pin_order/west.txt doc/pin_order/
+
+# the views read back in a session of their own: abstract, models, netlist on
+# the kit's cells and parasitics on the netlist
+.PHONY: read-views test-read-views
+read_views_summary := ^(abstract|model|netlist|parasitics|VIEWS)
+read-views:
+	@status=0; $(OPENROAD) -exit -no_init -no_splash scripts/read_views.tcl > $(BUILD)/read_views.log 2>&1 || status=$$?; \
+	grep -E "$(read_views_summary)" $(BUILD)/read_views.log; \
+	if [ $$status -ne 0 ]; then grep -q "^VIEWS FAIL" $(BUILD)/read_views.log || tail -n 20 $(BUILD)/read_views.log; exit 1; fi
+
+# a copy of the views with one net's section cut from the SPEF, which must fail
+test-read-views:
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/cut_spef_net.py $(BUILD)/views $(BUILD)/cases/cut_spef_net
+	@if VIEWS=$(BUILD)/cases/cut_spef_net $(OPENROAD) -exit -no_init -no_splash scripts/read_views.tcl \
+	    > $(BUILD)/cases/cut_spef_net.log 2>&1; then \
+	  echo "the views read-back passed a SPEF without one net"; exit 1; \
+	else grep "^VIEWS FAIL" $(BUILD)/cases/cut_spef_net.log; echo "the views read-back rejected a SPEF without one net, as expected"; fi
+
+# the ECO level's views against the base's, with the change list naming every
+# instance that differs
+.PHONY: compare-views test-compare-views
+compare-views:
+	python3 scripts/compare_views.py $(BUILD)/views $(ECO_BUILD)/views $(ECO_BUILD)/eco_changes.txt
+
+# a copy of the ECO views with one buffer that the change list lacks, which must fail
+test-compare-views:
+	@mkdir -p $(ECO_BUILD)/cases
+	python3 tests/cases/extra_buffer.py $(ECO_BUILD)/views $(ECO_BUILD)/cases/extra_buffer
+	@if python3 scripts/compare_views.py $(BUILD)/views $(ECO_BUILD)/cases/extra_buffer $(ECO_BUILD)/eco_changes.txt \
+	    > $(ECO_BUILD)/cases/extra_buffer.log 2>&1; then \
+	  echo "the views comparison passed a buffer that the change list lacks"; exit 1; \
+	else grep "VIEWS DIFFER" $(ECO_BUILD)/cases/extra_buffer.log; echo "the views comparison rejected a buffer that the change list lacks, as expected"; fi
+
 # feed points at the chip's TopMetal2 straps, committed as the sign-off
 # configuration reads them
 .PHONY: power-sources check-power-sources
@@ -333,28 +383,53 @@ test-check-eco-size: $(ECO_BUILD)/eco.odb
 	  echo "the ECO size check passed an oversized change list"; exit 1; \
 	else grep "ECO SIZE FAIL" $(ECO_BUILD)/cases/oversized_eco.log; echo "the ECO size check rejected an oversized change list, as expected"; fi
 
-# both levels from a clean checkout: final views, the sign-off command and
-# every own check, each run whatever the others gave. The base's sign-off run
-# starts first and the own checks run beside it; with SIGNOFF_ARGS=--record
-# the ECO's run waits for it, since both write runs/signoff.csv.
+# both levels from a clean checkout: pin orders, final views, the sign-off
+# command and every own check, each run whatever the others gave. The pin
+# orders come first, since sign-off compares them with the committed ones.
+# Both sign-off runs then start side by side, with the own checks beside
+# them, and each must end in SIGNOFF PASS.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN_CHECKS := check-four-state test-check-four-state check-floorplan test-check-floorplan \
   check-floorplan-routed check-scan-shift test-scan-shift clock-report test-clock-report check-tm2 test-check-tm2 \
-  check-power-sources views check-eco-size test-check-eco-size
-ECO_OWN_CHECKS := check-floorplan-routed check-scan-shift clock-report check-tm2 check-power-sources views
+  check-power-sources views read-views test-read-views check-eco-size test-check-eco-size
+ECO_OWN_CHECKS := check-floorplan-routed check-scan-shift clock-report check-tm2 check-power-sources views read-views
+LEVEL_OWN_CHECKS := compare-views test-compare-views
+eco_make = $(MAKE) --no-print-directory -o $(ECO_BUILD)/final.odb BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD)
 signoff: final eco
 	@failed=""; mkdir -p build/signoff; \
-	signoff run signoff/fofb.toml -j $(NUM_THREADS) --out build/signoff/fofb $(SIGNOFF_ARGS) > build/signoff/fofb.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory pin-orders || failed="$$failed pin-orders"; \
+	$(eco_make) pin-orders || failed="$$failed 125:pin-orders"; \
+	signoff run signoff/fofb.toml -j $(SIGNOFF_JOBS) --out build/signoff/fofb $(SIGNOFF_ARGS) > build/signoff/fofb.log 2>&1 & base=$$!; \
+	signoff run signoff/fofb_125.toml -j $(SIGNOFF_JOBS) --out build/signoff/fofb_125 $(SIGNOFF_ARGS) > build/signoff/fofb_125.log 2>&1 & eco=$$!; \
 	for target in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	for target in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -o $(ECO_BUILD)/final.odb BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) $$target \
-	    || failed="$$failed 125:$$target"; \
-	done; \
-	case "$(SIGNOFF_ARGS)" in *--record*) wait $$base || failed="$$failed signoff"; base="";; esac; \
-	signoff run signoff/fofb_125.toml -j $(NUM_THREADS) --out build/signoff/fofb_125 $(SIGNOFF_ARGS) > build/signoff/fofb_125.log 2>&1 \
-	  || failed="$$failed signoff-125"; \
-	if [ -n "$$base" ]; then wait $$base || failed="$$failed signoff"; fi; \
+	for target in $(ECO_OWN_CHECKS); do $(eco_make) $$target || failed="$$failed 125:$$target"; done; \
+	for target in $(LEVEL_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	wait $$base || failed="$$failed signoff"; \
+	wait $$eco || failed="$$failed signoff-125"; \
 	tail -n 40 build/signoff/fofb.log build/signoff/fofb_125.log; \
+	for level in fofb fofb_125; do \
+	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS $$level:" || failed="$$failed verdict-$$level"; \
+	  case "$(SIGNOFF_ARGS)" in *--record*) grep -q "^$$level," runs/signoff.csv || failed="$$failed record-$$level";; esac; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every own check passed and the sign-off command gave its verdict on both levels"
+	echo "make signoff: every own check passed and both levels gave SIGNOFF PASS"
 
 .PHONY: signoff
+
+# layout and placement density pictures of the routed base, and their
+# committed copies
+.PHONY: pictures update-pictures
+picture_files := $(BUILD)/pictures/fofb_routed.png $(BUILD)/pictures/closure_density.png
+pictures: $(picture_files)
+
+$(picture_files) &: $(BUILD)/final.odb scripts/layout_picture.py $(common)
+	@mkdir -p $(BUILD)/pictures
+	lefs=$$(echo 'source flow/config.tcl; puts [join [concat $$tech_lef $$cell_lef $$macro_lefs] ,]' | tclsh) && \
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final.def -rd lefs=$$lefs \
+	  -rd layout=$(BUILD)/pictures/fofb_routed.png -rd density=$(BUILD)/pictures/closure_density.png
+	@ls -l $(picture_files)
+
+update-pictures: $(picture_files)
+	@mkdir -p runs/images
+	cp $(BUILD)/pictures/fofb_routed.png doc/images/fofb_routed.png
+	cp $(BUILD)/pictures/closure_density.png runs/images/closure_density.png

@@ -73,7 +73,7 @@ Second review
    * - A reset of one domain, asserted asynchronously through the AND of both pins, clears the slow output register while ``clk_slow`` and its receiver run, so the receiver can sample ``slow_valid`` high with some data bits already cleared. ``rst_slow_n`` alone makes the write side read full at an arbitrary point of the ``clk_core`` cycle, where the projection samples it without a synchronizer.
      - high
      - Reset assertion is synchronized too. The AND of the pins reaches each domain through a synchronizer and stops transfers on a clock edge, and each side clears its pointer only after the other has stopped. The minimum reset length is 200 ns to cover the handshake.
-     - run ``reset_fifo`` (``rst_slow_n`` swept over 12 consecutive ``clk_slow`` offsets, ``slow_valid`` low by the third edge); the analog hazard itself does not show in zero-delay simulation, and the synchronizers' structure is left to sign-off's crossing check, which has not run yet
+     - run ``reset_fifo`` (``rst_slow_n`` swept over 12 consecutive ``clk_slow`` offsets, ``slow_valid`` low by the third edge); the analog hazard itself does not show in zero-delay simulation. The synchronizers' structure is judged by sign-off's crossing check, which passes in the whole sign-off runs of both levels on the closure route (run record Closure of the base and the 125 MHz ECO)
    * - ``rst_core_n`` falls just before an edge while a coefficient write is loading the memory pin registers. Upstream address registers clear asynchronously at different times, and the pin registers capture the write enable with a partly cleared address, so another coefficient is overwritten.
      - high
      - The core reset is synchronized on assertion, so every core register enters reset on one edge. The pin registers capture a whole access on that edge and their enables clear on the next.
@@ -85,7 +85,7 @@ Second review
    * - In scan capture both clock multiplexers select ``clk_scan``, so the FIFO crossings become paths of one clock between two unbalanced trees, and neither the functional nor the shift constraints check their hold.
      - medium
      - A third constraint file, ``capture``, times the capture cycle at every corner. The case held on the second route, where the pointer synchronizers missed hold by 1.96 ns because the slow tree was about 2.5 ns shorter. The multiplexers are now fixed beside the clock pins, delay cells at the slow tree's root bring it to the FIFO core side's arrival, each crossing synchronizer takes its input through a delay cell, and hold is repaired with the capture constraints.
-     - sign-off timing in modes ``capture`` and ``shift`` on the freeze route: hold met at every corner, slow port skew 0.25 ns
+     - sign-off timing in modes ``capture`` and ``shift``: hold met at every corner on the freeze route (slow port skew 0.25 ns) and on the closure route (worst hold +0.024 ns, port skew 0.24 ns)
    * - A repeated index that carries the last flag closed the frame and then opened and closed a second frame, so one sample gave two passes and 64 extra setpoints.
      - medium
      - A repeated index with the last flag closes only the open frame. Its reading is dropped and counted in ``DUPLICATE``.

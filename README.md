@@ -17,6 +17,11 @@ in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 
 ![routed layout on the frozen outline](doc/images/fofb_routed.png)
 
+The picture is drawn by `make pictures` from the routed base's DEF and copied
+here by `make update-pictures`. It shows the standard cells, the signal wiring
+on Metal2 to Metal5, the nine memories by role and the signal pins, without
+the Metal5 and TopMetal1 supply straps.
+
 The RTL is frozen, and the block is built on the frozen 4,109 x 1,174 um
 outline. The 120 MHz base gives SIGNOFF PASS (`signoff/fofb.toml`, closure
 route, also from a clean checkout), and the 125 MHz ECO gives SIGNOFF PASS
@@ -37,7 +42,7 @@ named, recorded in `runs/runs.rst`.
 | hold, every mode and corner | no violation | worst +0.024 ns (`shift` and `capture`, fast corner), the same in the ECO | closure route |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
-| cells | 62,000 (planned 31,000); synthesis may hold 1.5 times that | 66,883 logic cells at LANES = 2, size check passes | freeze route, synthesis |
+| cells | planned 66,892 logic cells by unit (specification, Planned size); the size check allows 1.5 times the specification's 62,000 | 66,892 logic cells, 9,299 of them flip-flops, at LANES = 2; size check passes | freeze route, synthesis |
 | utilization at RTL freeze, placed | 52% | 51.7% of the frozen core; 54.2% routed | freeze route, closure route |
 | outline | 3.5:1 | 4,109 x 1,174 um | freeze route |
 | static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | closure route |
@@ -58,7 +63,7 @@ database and 54.2% on the routed one (freeze route).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of `fofb`, one module per file |
-| `model/`, `tb/` | transaction-level reference model and the self-checking testbench (seven runs) |
+| `model/`, `tb/` | transaction-level reference model and the self-checking testbench (eight runs, one in test mode) |
 | `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `eco/` | the 125 MHz ECO round on the routed base |
