@@ -379,6 +379,21 @@ Own checks on the final layout
      - ``scripts/check_eco_size.py``
      - the 125 MHz ECO touches more than 4% of the base's instances, fill aside
      - ``test-check-eco-size``: the change list with 4% of the instances and one more added
+   * - ``read-views``
+     - ``scripts/read_views.tcl``
+     - a view is missing or gives an error or warning when read in a fresh session, the ports of abstract, timing models and netlist disagree, or a net with a load has no parasitics
+     - ``test-read-views``: one net's section cut from the SPEF
+   * - ``compare-views``
+     - ``scripts/compare_views.py``
+     - an instance of the 125 MHz views differs from the base's (netlist, parasitics, abstract, timing models, layout; dates aside) without being named in the ECO's change list
+     - ``test-compare-views``: one buffer added to the ECO's netlist
+
+``make pin-orders`` writes the pin order of each edge from the final database
+into ``pin_order/`` of the build folder, and sign-off's rebuilt check holds
+the committed copies in ``doc/pin_order`` to them on both levels.
+``make pictures`` draws the routed layout and the placement density map, and
+``make unit-counts`` counts cells by unit in a synthesis that keeps the
+hierarchy. Neither judges anything.
 
 Nothing is drawn on TopMetal2, so the kit's TM2.bR rule has nothing to judge
 in the block. The design is one flat level, so there is no timing across
@@ -388,15 +403,18 @@ Sign-off
 --------
 
 ``make signoff`` builds the final database of the base and of the 125 MHz ECO
-from a clean checkout, runs every own check above, the routed-layout checks
-again on the ECO database (floorplan, scan shift, clock trees, TopMetal2, feed
-points, views), ``signoff run signoff/fofb.toml`` into ``build/signoff/fofb``
-and ``signoff run signoff/fofb_125.toml`` into ``build/signoff/fofb_125``, and
-fails if any of them fails. Each check runs whatever the others gave. The two
-sign-off runs go side by side, or one after the other with
-``SIGNOFF_ARGS=--record``, since both write ``runs/signoff.csv``. The sign-off command exits 0 when everything that
-failed is listed in ``signoff/pending``, so the target passing does not mean
-that the block is signed off: only the verdict SIGNOFF PASS does.
+from a clean checkout and writes the pin orders of both. It then starts
+``signoff run signoff/fofb.toml`` into ``build/signoff/fofb`` and
+``signoff run signoff/fofb_125.toml`` into ``build/signoff/fofb_125`` side by
+side, with ``-j 6`` each (``SIGNOFF_JOBS``), and runs beside them every own
+check above, the routed-layout checks again on the ECO database (floorplan,
+scan shift, clock trees, TopMetal2, feed points, views and their read-back),
+and the comparison of the two levels' views. Each check runs whatever the
+others gave. The target fails if any own check fails or if either run's
+verdict is not SIGNOFF PASS. ``SIGNOFF_ARGS`` passes ``--record`` or
+``--release`` to both runs. With ``--record`` both runs write
+``runs/signoff.csv`` as they end, and the target then checks that the file
+holds rows of both levels.
 
 IR drop is judged with feed points where the chip's TopMetal2 straps cross the
 block's TopMetal1 straps of the same net. The integration notes give the
