@@ -134,6 +134,16 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
      - 0 (sign-off drc)
      - 2,491,356
      - `Closure of the base and the 125 MHz ECO`_
+   * - release 1.0, clean checkout (both levels)
+     - 2
+     - GDS, sign-off
+     - +0.987 (sign-off); +0.654 at 8.0 ns
+     - 0
+     - +0.024 (shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,491,356
+     - `Release 1.0`_
 
 .. include:: trial-synthesis.rst
 
@@ -148,3 +158,5 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
 .. include:: closure.rst
 
 .. include:: mutants.rst
+
+.. include:: release-1.0.rst

@@ -23,32 +23,72 @@ on Metal2 to Metal5, the nine memories by role and the signal pins, without
 the Metal5 and TopMetal1 supply straps.
 
 The RTL is frozen, and the block is built on the frozen 4,109 x 1,174 um
-outline. The 120 MHz base gives SIGNOFF PASS (`signoff/fofb.toml`, closure
-route, also from a clean checkout), and the 125 MHz ECO gives SIGNOFF PASS
-(`signoff/fofb_125.toml`, 125 MHz ECO). The ECO touches no instance of the
-base, which already meets 8.0 ns.
+outline. Release 1.0 is commit 84970f6: from a clean checkout of it,
+`make signoff` rebuilt both levels from the RTL to GDS, passed every own
+check with its failing case, and gave SIGNOFF PASS under the release bars for
+the 120 MHz base (`signoff/fofb.toml`) and the 125 MHz ECO
+(`signoff/fofb_125.toml`). The ECO touches no instance of the base, which
+already meets 8.0 ns.
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, from the run
-named, recorded in `runs/runs.rst`.
+named, recorded in `runs/runs.rst`. Release 1.0 rebuilt the closure route's
+layout byte for byte, and its figures equal the closure route's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +0.987 ns in sign-off, extracted | closure route |
-| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +0.654 ns in sign-off, extracted | 125 MHz ECO |
-| instances touched by the ECO | 4% | 0 of 86,245 | 125 MHz ECO |
+| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +0.987 ns in sign-off, extracted | release 1.0 |
+| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +0.654 ns in sign-off, extracted | release 1.0 |
+| instances touched by the ECO | 4% | 0 of 86,245 | release 1.0 |
 | paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | freeze route, placement |
-| hold, every mode and corner | no violation | worst +0.024 ns (`shift` and `capture`, fast corner), the same in the ECO | closure route |
+| hold, every mode and corner | no violation | worst +0.024 ns (`shift` and `capture`, fast corner), the same in the ECO | release 1.0 |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
 | cells | planned 66,892 logic cells by unit (specification, Planned size); the size check allows 1.5 times the specification's 62,000 | 66,892 logic cells, 9,299 of them flip-flops, at LANES = 2; size check passes | freeze route, synthesis |
 | utilization at RTL freeze, placed | 52% | 51.7% of the frozen core; 54.2% routed | freeze route, closure route |
 | outline | 3.5:1 | 4,109 x 1,174 um | freeze route |
-| static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | closure route |
-| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst load 285.8 fF of 300 | closure route |
-| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | closure route |
-| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | closure route |
+| static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | release 1.0 |
+| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst load 285.8 fF of 300 | release 1.0 |
+| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | release 1.0 |
+| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | release 1.0 |
+
+## Release 1.0
+
+Release 1.0 is commit 84970f6, and its figures come from the clean-checkout
+runs of that commit (run record Release 1.0 in `runs/`). Closed in it:
+
+- both levels give SIGNOFF PASS in whole runs and under the release bars,
+  with `signoff/pending` empty;
+- the layout is the closure route's, rebuilt byte for byte from the RTL;
+- the pin orders of all four edges are committed and compared with both
+  levels' builds;
+- the views of both levels are written, read back in a fresh session and
+  equal between the levels, as the ECO's empty change list says.
+
+Still open:
+
+- four mutants survive (12, 30, 106 and 110), each with the argument why no
+  port sees it in the run record Test mode and the surviving mutants; both
+  mutant counts pass;
+- no chip-level timing has read the views yet, and the SPEF in the views is
+  one nominal extraction;
+- the 125 MHz ECO touches nothing, so the ECO flow has not yet been exercised
+  on a change in this block.
+
+## Hand-off
+
+Chip integration takes the block from this repository. The views are built,
+not committed; the integration notes describe them.
+
+| item | written by | where | state |
+|---|---|---|---|
+| pin order of each edge (north for the BPM aggregator, south for the corrector link block, east, west) | `make pin-orders`, `make update-pin-orders` | `doc/pin_order/*.txt` (committed) | equal to the release build of both levels (sign-off rebuilt check) |
+| 120 MHz views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make views` | `build/fofb/views` | signed off and read back (`make read-views`), release 1.0 |
+| 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off and read back, release 1.0 |
+| 125 MHz views against the 120 MHz views | `make compare-views` | | equal apart from dates, as the empty change list says; `fofb_func.sdc` differs in the period and budgets |
+| ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 86,245 instances against the 4% limit (`make check-eco-size`), release 1.0 |
+| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.0 |
 
 ## RTL freeze
 
@@ -91,16 +131,20 @@ the three modes and the 7.0 ns target report; and `signoff run --early` on the
 placed database. It takes about 12 minutes on 8 threads.
 
 `make signoff` builds the 120 MHz base from the RTL to GDS and the 125 MHz
-ECO on its routed database, writes the hand-off views of both, runs every own
-check (scan shift through all nine chains, four-state simulation, floorplan
-and utilization on the placed and routed databases, clock tree targets,
-TopMetal2, feed points, the ECO's instance count), each with its failing case,
-and then the sign-off command on both levels, and fails if any of them fails.
-From a clean checkout on 8 threads the base flow takes about 60 minutes and
-the ECO about 3; the base's sign-off run takes about 85 minutes, nearly all
-of it DRC, with the own checks beside it. `make views` and `make views-125`
-write the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF
-and the mode constraints) into `build/fofb/views` and `build/fofb_125/views`.
+ECO on its routed database, writes the pin orders and hand-off views of both,
+runs every own check (scan shift through all nine chains, four-state
+simulation, floorplan and utilization on the placed and routed databases,
+clock tree targets, TopMetal2, feed points, the views read back and compared
+between the levels, the ECO's instance count), each with its failing case,
+and the sign-off command on both levels side by side. It fails if any own
+check fails or if either level's verdict is not SIGNOFF PASS.
+`SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` is passed to both
+sign-off runs; the command refuses the two together. From a clean checkout on
+8 threads the base flow takes about 60 minutes and the ECO about 3, and the
+two sign-off runs, with the own checks beside them, about 75
+minutes, most of it DRC (release 1.0: 2 h 26 min in all). `make views` and `make views-125` write the hand-off
+views (GDS, LEF, Liberty at three corners, netlist, SPEF and the mode
+constraints) into `build/fofb/views` and `build/fofb_125/views`.
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `test-hold`, `groute`, `droute`, `postroute`, `final` and `eco`; `BUILD`
 (default `build/fofb`), `NUM_THREADS` (4) and `LANES` (2) can be set on the
