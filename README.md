@@ -25,9 +25,10 @@ the Metal5 and TopMetal1 supply straps.
 The RTL is frozen, and the block is built on the frozen 4,109 x 1,174 um
 outline. Release 1.0 is commit 84970f6: from a clean checkout of it,
 `make signoff` rebuilt both levels from the RTL to GDS, passed every own
-check with its failing case, and gave SIGNOFF PASS under the release bars for
-the 120 MHz base (`signoff/fofb.toml`) and the 125 MHz ECO
-(`signoff/fofb_125.toml`). The ECO touches no instance of the base, which
+check with its failing case, and gave SIGNOFF PASS in whole runs of the
+120 MHz base (`signoff/fofb.toml`) and the 125 MHz ECO
+(`signoff/fofb_125.toml`). Both levels also give SIGNOFF PASS under the
+release bars (`--release`) on a second clean rebuild of the same commit. The ECO touches no instance of the base, which
 already meets 8.0 ns.
 
 ## Targets
