@@ -28,7 +28,7 @@ outline. Release 1.0 is commit 84970f6: from a clean checkout of it,
 check with its failing case, and gave SIGNOFF PASS in whole runs of the
 120 MHz base (`signoff/fofb.toml`) and the 125 MHz ECO
 (`signoff/fofb_125.toml`). Both levels also give SIGNOFF PASS under the
-release bars (`--release`) on a second clean rebuild of the same commit. The ECO touches no instance of the base, which
+release bars (`--release`) on another clean rebuild of the same commit. The ECO touches no instance of the base, which
 already meets 8.0 ns.
 
 ## Targets
