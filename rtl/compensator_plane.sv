@@ -186,9 +186,11 @@ module compensator_plane (
     .product (product_b)
   );
 
-  // state sums
+  // State sums. Each is alone between registers, so it takes the smaller
+  // Brent-Kung tree.
   prefix_adder #(
-    .WIDTH (37)
+    .WIDTH      (37),
+    .BRENT_KUNG (1'b1)
   ) u_pi_add (
     .a        (37'(proportional_hold)),
     .b        (37'(integrator_new)),
@@ -197,7 +199,8 @@ module compensator_plane (
   );
 
   prefix_adder #(
-    .WIDTH (37)
+    .WIDTH      (37),
+    .BRENT_KUNG (1'b1)
   ) u_window_add (
     .a        (37'(window_hold)),
     .b        (37'(setpoint)),
@@ -206,7 +209,8 @@ module compensator_plane (
   );
 
   prefix_adder #(
-    .WIDTH (37)
+    .WIDTH      (37),
+    .BRENT_KUNG (1'b1)
   ) u_state1_subtract (
     .a        (37'(state1_partial)),
     .b        (~37'(product_a)),
@@ -215,7 +219,8 @@ module compensator_plane (
   );
 
   prefix_adder #(
-    .WIDTH (37)
+    .WIDTH      (37),
+    .BRENT_KUNG (1'b1)
   ) u_state2_subtract (
     .a        (37'(b2_hold)),
     .b        (~37'(product_b)),

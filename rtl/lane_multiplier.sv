@@ -8,9 +8,21 @@ module lane_multiplier (
 
   // (diff * coef + 32) >>> 6: the carry-save rows are registered here and the
   // final sum is registered by the caller
-  localparam int ROWS = 17;
-  localparam int LEVELS = 6;
-  localparam logic [31:0] CORRECTION = 32'h8001_0020;
+  localparam int ROWS = 9;
+  localparam int LEVELS = 4;
+
+  // Every Booth row has its sign bit inverted, which adds 2^16 to the row,
+  // so the constant row takes these back out and carries the rounding.
+  function automatic logic [31:0] correction();
+    logic [31:0] value;
+    value = 32'd32;
+    for (int i = 0; i < 8; i++) begin
+      value = value - (32'd1 << (16 + 2 * i));
+    end
+    return value;
+  endfunction
+
+  localparam logic [31:0] CORRECTION = correction();
 
   function automatic int rows_at(int level);
     int count;
@@ -24,22 +36,37 @@ module lane_multiplier (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] rows [LEVELS+1][ROWS] /* verilator split_var */;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  negate;
 
-  // partial products with Baugh-Wooley signs; the constant row carries their
-  // correction and the rounding
-  for (genvar i = 0; i < 16; i++) begin : g_partial
-    logic [15:0] bits;
+  // radix-4 Booth rows over the coefficient
+  for (genvar i = 0; i < 8; i++) begin : g_booth
+    logic        below;
+    logic        one;
+    logic        two;
+    logic [16:0] magnitude;
+    logic [16:0] bits;
 
-    if (i < 15) begin : g_plain
-      assign bits = {~(diff[15] & coef[i]), diff[14:0] & {15{coef[i]}}};
-    end else begin : g_sign
-      assign bits = {diff[15] & coef[i], ~(diff[14:0] & {15{coef[i]}})};
+    if (i == 0) begin : g_first
+      assign below = 1'b0;
+    end else begin : g_next
+      assign below = coef[2 * i - 1];
     end
 
-    assign rows[0][i] = 32'(bits) << i;
+    assign one       = coef[2 * i] ^ below;
+    assign two       = (coef[2 * i + 1] & ~coef[2 * i] & ~below) | (~coef[2 * i + 1] & coef[2 * i] & below);
+    assign negate[i] = coef[2 * i + 1];
+    assign magnitude = ({17{one}} & {diff[15], diff}) | ({17{two}} & {diff, 1'b0});
+    assign bits      = magnitude ^ {17{negate[i]}};
+
+    // the one that completes a negated row goes into a free bit of the next
+    if (i == 0) begin : g_row
+      assign rows[0][i] = 32'({~bits[16], bits[15:0]});
+    end else begin : g_row_negate
+      assign rows[0][i] = (32'({~bits[16], bits[15:0]}) << (2 * i)) | (32'(negate[i - 1]) << (2 * i - 2));
+    end
   end
 
-  assign rows[0][16] = CORRECTION;
+  assign rows[0][8] = negate[7] ? CORRECTION + 32'(1 << 14) : CORRECTION;
 
   // carry-save tree, three rows into two at each level
   for (genvar level = 0; level < LEVELS; level++) begin : g_level

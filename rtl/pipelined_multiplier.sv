@@ -11,116 +11,116 @@ module pipelined_multiplier #(
 
   // (operand * gain + ROUND + (addend << SHIFT)) >> SHIFT, two cycles after
   // operand and gain; addend is taken in the second cycle
-  logic signed [25:0] slice0;
-  logic signed [24:0] slice1;
-  logic signed [24:0] slice2;
-  logic signed [23:0] slice3;
-  logic [47:0]        term0;
-  logic [47:0]        term1;
-  logic [47:0]        term2;
-  logic [47:0]        term3;
-  logic [47:0]        term4;
-  logic [47:0]        save_sum1;
-  logic [47:0]        save_carry1;
-  logic [47:0]        save_sum2;
-  logic [47:0]        save_carry2;
-  logic [47:0]        save_sum3;
-  logic [47:0]        save_carry3;
-  logic [47:0]        total;
+  localparam int ROWS = 9;
+  localparam int LEVELS = 4;
 
-  // Four 8 x 16 slices, each summed from its eight rows by a carry-save tree
-  // and a prefix adder. The generic multiply maps to a chain of adders that
-  // misses the period. The sign row of the top slice is added inverted, with
-  // its low one as the extra term.
-  logic [3:0][25:0] slice_sum;
+  // Every Booth row has its sign bit inverted, which adds 2^32 to the row,
+  // so the constant row takes these back out and carries the rounding.
+  function automatic logic [47:0] correction();
+    logic [47:0] value;
+    value = 48'(ROUND);
+    for (int i = 0; i < 8; i++) begin
+      value = value - (48'd1 << (32 + 2 * i));
+    end
+    return value;
+  endfunction
 
-  for (genvar s = 0; s < 4; s++) begin : g_slice
-    logic [7:0][25:0] row;
-    logic [25:0]      extra;
-    logic [25:0]      level1_sum [3];
-    logic [25:0]      level1_carry [3];
-    logic [25:0]      level2_sum [2];
-    logic [25:0]      level2_carry [2];
-    logic [25:0]      level3_sum;
-    logic [25:0]      level3_carry;
-    logic [25:0]      level4_sum;
-    logic [25:0]      level4_carry;
+  localparam logic [47:0] CORRECTION = correction();
 
-    for (genvar r = 0; r < 8; r++) begin : g_row
-      if (s == 3 && r == 7) begin : g_sign
-        assign row[r] = operand[8 * s + r] ? (~26'(gain)) << r : 26'd0;
-      end else begin : g_plain
-        assign row[r] = operand[8 * s + r] ? 26'(gain) << r : 26'd0;
-      end
+  function automatic int rows_at(int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] rows [LEVELS+1][ROWS] /* verilator split_var */;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  negate;
+
+  // radix-4 Booth rows over the gain
+  for (genvar i = 0; i < 8; i++) begin : g_booth
+    logic        below;
+    logic        one;
+    logic        two;
+    logic [32:0] magnitude;
+    logic [32:0] bits;
+
+    if (i == 0) begin : g_first
+      assign below = 1'b0;
+    end else begin : g_next
+      assign below = gain[2 * i - 1];
     end
 
-    if (s == 0) begin : g_round
-      assign extra = 26'(ROUND);
-    end else if (s == 3) begin : g_correct
-      assign extra = {18'd0, operand[31], 7'd0};
-    end else begin : g_none
-      assign extra = 26'd0;
+    assign one       = gain[2 * i] ^ below;
+    assign two       = (gain[2 * i + 1] & ~gain[2 * i] & ~below) | (~gain[2 * i + 1] & gain[2 * i] & below);
+    assign negate[i] = gain[2 * i + 1];
+    assign magnitude = ({33{one}} & {operand[31], operand}) | ({33{two}} & {operand, 1'b0});
+    assign bits      = magnitude ^ {33{negate[i]}};
+
+    // the one that completes a negated row goes into a free bit of the next
+    if (i == 0) begin : g_row
+      assign rows[0][i] = 48'({~bits[32], bits[31:0]});
+    end else begin : g_row_negate
+      assign rows[0][i] = (48'({~bits[32], bits[31:0]}) << (2 * i)) | (48'(negate[i - 1]) << (2 * i - 2));
     end
-
-    for (genvar t = 0; t < 3; t++) begin : g_level1
-      logic [25:0] x;
-      logic [25:0] y;
-      logic [25:0] z;
-
-      assign x = row[3 * t];
-      assign y = row[3 * t + 1];
-      assign z = (t == 2) ? extra : row[3 * t + 2];
-      assign level1_sum[t]   = x ^ y ^ z;
-      assign level1_carry[t] = ((x & y) | (x & z) | (y & z)) << 1;
-    end
-
-    assign level2_sum[0]   = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
-    assign level2_carry[0] = ((level1_sum[0] & level1_carry[0]) | (level1_sum[0] & level1_sum[1]) | (level1_carry[0] & level1_sum[1])) << 1;
-    assign level2_sum[1]   = level1_carry[1] ^ level1_sum[2] ^ level1_carry[2];
-    assign level2_carry[1] = ((level1_carry[1] & level1_sum[2]) | (level1_carry[1] & level1_carry[2]) | (level1_sum[2] & level1_carry[2])) << 1;
-
-    assign level3_sum   = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
-    assign level3_carry = ((level2_sum[0] & level2_carry[0]) | (level2_sum[0] & level2_sum[1]) | (level2_carry[0] & level2_sum[1])) << 1;
-
-    assign level4_sum   = level3_sum ^ level3_carry ^ level2_carry[1];
-    assign level4_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry[1]) | (level3_carry & level2_carry[1])) << 1;
-
-    prefix_adder #(
-      .WIDTH (26)
-    ) u_slice_adder (
-      .a        (level4_sum),
-      .b        (level4_carry),
-      .carry_in (1'b0),
-      .sum      (slice_sum[s])
-    );
   end
+
+  assign rows[0][8] = negate[7] ? CORRECTION + 48'(1 << 14) : CORRECTION;
+
+  // carry-save tree, three rows into two at each level
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_at(level);
+    localparam int GROUPS = COUNT / 3;
+    localparam int NEXT = rows_at(level + 1);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_compress
+      logic [47:0] x;
+      logic [47:0] y;
+      logic [47:0] z;
+
+      assign x = rows[level][3 * g];
+      assign y = rows[level][3 * g + 1];
+      assign z = rows[level][3 * g + 2];
+      assign rows[level + 1][2 * g]     = x ^ y ^ z;
+      assign rows[level + 1][2 * g + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+      assign rows[level + 1][r - GROUPS] = rows[level][r];
+    end
+
+    for (genvar r = NEXT; r < ROWS; r++) begin : g_empty
+      assign rows[level + 1][r] = '0;
+    end
+  end
+
+  logic [47:0] save_sum;
+  logic [47:0] save_carry;
 
   always_ff @(posedge clk) begin
-    slice0 <= slice_sum[0];
-    slice1 <= slice_sum[1][24:0];
-    slice2 <= slice_sum[2][24:0];
-    slice3 <= slice_sum[3][23:0];
+    save_sum   <= rows[LEVELS][0];
+    save_carry <= rows[LEVELS][1];
   end
 
-  // three carry-save levels and one prefix adder
-  assign term0 = 48'(slice0);
-  assign term1 = 48'(slice1) << 8;
-  assign term2 = 48'(slice2) << 16;
-  assign term3 = 48'(slice3) << 24;
-  assign term4 = 48'(addend) << SHIFT;
+  // addend in one carry-save level, then one prefix adder
+  logic [47:0] term;
+  logic [47:0] merge_sum;
+  logic [47:0] merge_carry;
+  logic [47:0] total;
 
-  assign save_sum1   = term0 ^ term1 ^ term2;
-  assign save_carry1 = ((term0 & term1) | (term0 & term2) | (term1 & term2)) << 1;
-  assign save_sum2   = save_sum1 ^ save_carry1 ^ term3;
-  assign save_carry2 = ((save_sum1 & save_carry1) | (save_sum1 & term3) | (save_carry1 & term3)) << 1;
-  assign save_sum3   = save_sum2 ^ save_carry2 ^ term4;
-  assign save_carry3 = ((save_sum2 & save_carry2) | (save_sum2 & term4) | (save_carry2 & term4)) << 1;
+  assign term        = 48'(addend) << SHIFT;
+  assign merge_sum   = save_sum ^ save_carry ^ term;
+  assign merge_carry = ((save_sum & save_carry) | (save_sum & term) | (save_carry & term)) << 1;
 
   prefix_adder #(
     .WIDTH (48)
   ) u_adder (
-    .a        (save_sum3),
-    .b        (save_carry3),
+    .a        (merge_sum),
+    .b        (merge_carry),
     .carry_in (1'b0),
     .sum      (total)
   );
