@@ -3,6 +3,8 @@ module async_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_en,
+  input  logic        wr_pending,
+  input  logic        scan_enable,
   input  logic [31:0] wr_data,
   output logic        wr_full,
   output logic        wr_stopped,
@@ -105,7 +107,18 @@ module async_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // The words are clocked only while the source holds a word, since wr_en
+  // itself depends on the late full flag.
+  logic storage_clk;
+
+  clock_gate u_storage_gate (
+    .clk         (wr_clk),
+    .enable      (wr_pending),
+    .scan_enable (scan_enable),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (wr_push) begin
       storage[wr_binary[2:0]] <= wr_data;
     end

@@ -6,6 +6,7 @@ module bank_group #(
   input  logic        rst_n,
   input  logic        scan_enable,
 
+  input  logic        active,
   input  logic        start,
   input  logic [6:0]  start_index,
   input  logic        start_first,
@@ -24,6 +25,7 @@ module bank_group #(
   input  logic [31:0] partner_term,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  input  logic        gather_load,
   input  logic [3:0]  gather_select,
   output logic [31:0] gather_value,
 
@@ -32,6 +34,7 @@ module bank_group #(
   input  logic [8:0]  cfg_word,
   input  logic [1:0]  cfg_slot,
   input  logic [15:0] cfg_wdata,
+  output logic        cfg_rnext,
   output logic        cfg_rvalid,
   output logic [15:0] cfg_rdata
 );
@@ -44,6 +47,18 @@ module bank_group #(
   localparam int UNITS = (LANES == 8) ? 2 : 1;
   localparam bit LENDS = (LANES == 2) && !UPPER;
   localparam bit BORROWS = (LANES == 2) && UPPER;
+
+  // Sequencer and lane pipeline run while a beat is in flight. The enable is
+  // registered in the broadcast stage and is set in reset, so that the gated
+  // registers take their reset.
+  logic pipe_clk;
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (active),
+    .scan_enable (scan_enable),
+    .gated_clk   (pipe_clk)
+  );
 
   // sequencer
   logic                 running;
@@ -82,7 +97,7 @@ module bank_group #(
     end
   endgenerate
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step    <= '0;
@@ -112,39 +127,69 @@ module bank_group #(
   assign bank_mask    = 64'hffff << {cfg_slot, 4'd0};
 
   sram_512x64 u_bank (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .read    (bank_read),
-    .write   (cfg_write),
-    .address (bank_address),
-    .wdata   ({4{cfg_wdata}}),
-    .wmask   (bank_mask),
-    .rdata   (bank_word)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .read        (bank_read),
+    .write       (cfg_write),
+    .address     (bank_address),
+    .wdata       ({4{cfg_wdata}}),
+    .wmask       (bank_mask),
+    .rdata       (bank_word)
   );
 
   // read data arrives three cycles after the request
   logic [2:0]      fetch_pipe;
   logic [2:0]      first_pipe;
-  logic [2:0]      cfg_pipe;
+  logic [2:0]      cfg_pipe /* verilator split_var */;
   logic [2:0][1:0] word_pipe;
-  logic [2:0][1:0] slot_pipe;
+  logic [2:0][1:0] slot_pipe /* verilator split_var */;
   logic            arrive;
   logic [1:0]      arrive_word;
   logic            arrive_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pipe <= '0;
       first_pipe <= '0;
-      cfg_pipe   <= '0;
       word_pipe  <= '0;
-      slot_pipe  <= '0;
     end else begin
       fetch_pipe <= {fetch_pipe[1:0], fetch};
       first_pipe <= {first_pipe[1:0], now_first};
-      cfg_pipe   <= {cfg_pipe[1:0], cfg_read};
       word_pipe  <= {word_pipe[1:0], fetch_word};
-      slot_pipe  <= {slot_pipe[1:0], cfg_slot};
+    end
+  end
+
+  // configuration reads, the first stage on the free clock
+  logic read_open;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pipe[0]  <= 1'b0;
+      slot_pipe[0] <= '0;
+      read_open    <= 1'b1;
+    end else begin
+      cfg_pipe[0]  <= cfg_read;
+      slot_pipe[0] <= cfg_slot;
+      read_open    <= cfg_read | (|cfg_pipe);
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pipe[2:1]  <= '0;
+      slot_pipe[2:1] <= '0;
+    end else begin
+      cfg_pipe[2:1]  <= cfg_pipe[1:0];
+      slot_pipe[2:1] <= slot_pipe[1:0];
     end
   end
 
@@ -152,8 +197,10 @@ module bank_group #(
   assign arrive_word  = word_pipe[2];
   assign arrive_first = first_pipe[2];
 
+  assign cfg_rnext = cfg_pipe[2];
+
   // configuration read data, zero outside the pulse
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata  <= '0;
@@ -178,7 +225,7 @@ module bank_group #(
 
     assign own_arrive = arrive && (UNITS == 1 || arrive_word[0] == 1'(u));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
         busy              <= 1'b0;
         slot              <= '0;
@@ -210,7 +257,7 @@ module bank_group #(
     if (LANES == 8) begin : g_copy
       logic [47:0] rest;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
           rest    <= '0;
           coef[u] <= '0;
@@ -228,7 +275,7 @@ module bank_group #(
       assign pick = own_arrive ? 2'd0 : slot;
 
       // the upper group's coefficients fill the cycles between this group's own
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
           coef[u] <= '0;
         end else if (own_arrive || busy) begin
@@ -242,7 +289,7 @@ module bank_group #(
 
       assign pick = own_arrive ? 2'd0 : slot;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
           coef[u] <= '0;
         end else begin
@@ -264,14 +311,27 @@ module bank_group #(
     logic [15:0] diff;
     logic [15:0] diff_late;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic diff_clk;
+
+    clock_gate u_diff_gate (
+      .clk         (clk),
+      .enable      (diff_load | ~rst_n),
+      .scan_enable (scan_enable),
+      .gated_clk   (diff_clk)
+    );
+
+    always_ff @(posedge diff_clk or negedge rst_n) begin
       if (!rst_n) begin
-        diff      <= '0;
+        diff <= '0;
+      end else begin
+        diff <= diff_in;
+      end
+    end
+
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
+      if (!rst_n) begin
         diff_late <= '0;
       end else begin
-        if (diff_load) begin
-          diff <= diff_in;
-        end
         diff_late <= diff;
       end
     end
@@ -282,14 +342,14 @@ module bank_group #(
 
       // the second lane at eight lanes runs one cycle behind the first
       lane_multiplier u_multiplier (
-        .clk   (clk),
+        .clk   (pipe_clk),
         .rst_n (rst_n),
         .diff  ((u == 0) ? diff : diff_late),
         .coef  (coef[u]),
         .term  (lane_next)
       );
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_term <= '0;
         end else begin
@@ -308,6 +368,7 @@ module bank_group #(
   logic [3:0]  mult_corrector [UNITS];
   logic        mult_first [UNITS];
   logic [15:0] write_enable;
+  logic [UNITS-1:0] enable_next;
   logic [31:0] sum [UNITS];
   logic [31:0] accumulator [16];
 
@@ -318,7 +379,7 @@ module bank_group #(
 
     // a borrowed coefficient is fetched one cycle early, so its tracking waits a cycle
     if (BORROWS) begin : g_wait
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
           track_valid     <= 1'b0;
           track_corrector <= '0;
@@ -335,7 +396,7 @@ module bank_group #(
       assign track_first     = coef_first[u];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
         mult_valid[u]     <= 1'b0;
         mult_corrector[u] <= '0;
@@ -346,12 +407,33 @@ module bank_group #(
         mult_first[u]     <= track_first;
       end
     end
+
+    assign enable_next[u] = track_valid | mult_valid[u];
   end
+
+  // the accumulator enables change only around a valid product
+  logic enable_open;
+  logic enable_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_open <= 1'b1;
+    end else begin
+      enable_open <= |enable_next;
+    end
+  end
+
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (enable_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (enable_clk)
+  );
 
   for (genvar j = 0; j < 16; j++) begin : g_enable
     localparam int OWNER = (UNITS == 2) ? (j / 4) % 2 : 0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge enable_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_enable[j] <= 1'b0;
       end else begin
@@ -371,7 +453,16 @@ module bank_group #(
       assign read_select = mult_corrector[u];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic base_clk;
+
+    clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (mult_valid[u] | ~rst_n),
+      .scan_enable (scan_enable),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
       if (!rst_n) begin
         base <= '0;
       end else begin
@@ -414,7 +505,16 @@ module bank_group #(
   end
 
   // gather read
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gather_clk;
+
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (gather_load | ~rst_n),
+    .scan_enable (scan_enable),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_value <= '0;
     end else begin

@@ -89,14 +89,16 @@ module compensator (
   logic [4:0]                 cfg_pending;
   logic [4:0]                 cfg_pending_plane;
   logic [4:0][1:0]            cfg_pending_slot;
-  logic [4:0]                 sum_pending;
-  logic [4:0]                 sum_pending_plane;
+  logic [4:0]                 sum_pending /* verilator split_var */;
+  logic [4:0]                 sum_pending_plane /* verilator split_var */;
   logic [63:0]                cfg_read_word;
   logic [31:0]                sum_read_word;
   logic [1:0]                 config_next;
   logic [1:0]                 config_select;
   logic [1:0]                 busy_copy;
   logic [1:0]                 config_port;
+  logic [1:0]                 busy_next;
+  logic [1:0]                 stage_open;
 
   // memories and plane datapaths
   logic [1:0]                 hist_read;
@@ -106,7 +108,7 @@ module compensator (
   logic [1:0][63:0]           hist_wmask;
   logic [1:0]                 hist_zero;
   logic [1:0][63:0]           hist_rdata;
-  logic [1:0][63:0]           hist_data;
+  logic [1:0][63:0]           hist_data /* verilator split_var */;
   logic [1:0][23:0]           setpoint;
   logic [1:0][63:0]           write_word;
 
@@ -207,25 +209,56 @@ module compensator (
     end
   end
 
+  // control clock
+  // The flags, counters and returns below change only in a pass, in the
+  // cycle after it, or while a history access from the configuration port
+  // or a window sum read is in flight. The first two stages of a sum read
+  // run on the free clock, since a grant is known only in its own cycle. The
+  // enable is set in reset so that the gated registers take their reset.
+  logic control_open;
+  logic control_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_open <= 1'b1;
+    end else begin
+      control_open <= pass_accept | pass_busy | config_next[0] | cfg_access | (|cfg_pending) | (|sum_pending);
+    end
+  end
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (control_clk)
+  );
+
   // setpoints leave as k, then 32 + k, through a register toward the queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setpoint_valid <= 1'b0;
-      setpoint_word  <= '0;
     end else begin
       setpoint_valid <= 1'b0;
-      setpoint_word  <= {2'b00, 1'b1, slot_pair[3], setpoint[1]};
       if (phase == 2'd0) begin
         setpoint_valid <= slot_valid[2];
-        setpoint_word  <= {2'b00, 1'b0, slot_pair[2], setpoint[0]};
       end else if (phase == 2'd1) begin
         setpoint_valid <= slot_valid[3];
       end
     end
   end
 
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setpoint_word <= '0;
+    end else if (phase == 2'd0) begin
+      setpoint_word <= {2'b00, 1'b0, slot_pair[2], setpoint[0]};
+    end else begin
+      setpoint_word <= {2'b00, 1'b1, slot_pair[3], setpoint[1]};
+    end
+  end
+
   // window and sample counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count  <= '0;
       window_parity <= 1'b0;
@@ -246,17 +279,36 @@ module compensator (
     end
   end
 
-  // configuration accesses, registered on arrival because the ingress lies
-  // at the far side of the band
+  // Configuration accesses, registered on arrival because the ingress lies
+  // at the far side of the band. The bus holds address and data from one
+  // access to the next, so their copies load only with an access.
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = cfg_write | cfg_read | ~rst_n;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (request_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_write   <= 1'b0;
-      request_read    <= 1'b0;
+      request_write <= 1'b0;
+      request_read  <= 1'b0;
+    end else begin
+      request_write <= cfg_write;
+      request_read  <= cfg_read;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_address <= '0;
       request_wdata   <= '0;
     end else begin
-      request_write   <= cfg_write;
-      request_read    <= cfg_read;
       request_address <= cfg_address;
       request_wdata   <= cfg_wdata;
     end
@@ -333,19 +385,19 @@ module compensator (
   // are kept because synthesis would otherwise merge them.
   for (genvar plane = 0; plane < 2; plane++) begin : g_select
     assign config_next[plane] = (cfg_address[13:11] == 3'b110) & (cfg_write | cfg_read);
+    assign busy_next[plane]   = pass_accept | (busy_copy[plane] & ~pass_done);
 
+    // stage_open is config_select or busy_copy, as one register for the stage gate
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         config_select[plane] <= 1'b0;
         busy_copy[plane]     <= 1'b0;
+        stage_open[plane]    <= 1'b0;
       end else begin
         config_select[plane] <= config_next[plane];
-        if (pass_accept) begin
-          busy_copy[plane] <= 1'b1;
-        end else if (pass_done) begin
-          busy_copy[plane] <= 1'b0;
-        end
+        busy_copy[plane]     <= busy_next[plane];
+        stage_open[plane]    <= config_next[plane] | busy_next[plane];
       end
     end
 
@@ -355,7 +407,7 @@ module compensator (
   end
 
   // cleared flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cleared_state   <= '1;
       cleared_window0 <= '1;
@@ -392,27 +444,48 @@ module compensator (
       end
     end
 
-    always_ff @(posedge clk) begin
-      stage_address[plane] <= hist_address[plane];
-      stage_wdata[plane]   <= hist_wdata[plane];
-      stage_wmask[plane]   <= hist_wmask[plane];
-    end
+    // write data and mask are used only by a write, which falls in a pass or a configuration access
+    logic stage_clk;
 
-    sram_256x64 u_hist (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .read    (read_pending[plane][0]),
-      .write   (stage_write[plane]),
-      .address (stage_address[plane]),
-      .wdata   (stage_wdata[plane]),
-      .wmask   (stage_wmask[plane]),
-      .rdata   (hist_rdata[plane])
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_open[plane]),
+      .scan_enable (scan_enable),
+      .gated_clk   (stage_clk)
     );
 
     always_ff @(posedge clk) begin
-      if (read_pending[plane][3]) begin
-        hist_data[plane] <= zero_pending[plane][3] ? '0 : hist_rdata[plane];
-      end
+      stage_address[plane] <= hist_address[plane];
+    end
+
+    always_ff @(posedge stage_clk) begin
+      stage_wdata[plane] <= hist_wdata[plane];
+      stage_wmask[plane] <= hist_wmask[plane];
+    end
+
+    sram_256x64 u_hist (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_enable (scan_enable),
+      .read        (read_pending[plane][0]),
+      .write       (stage_write[plane]),
+      .address     (stage_address[plane]),
+      .wdata       (stage_wdata[plane]),
+      .wmask       (stage_wmask[plane]),
+      .rdata       (hist_rdata[plane])
+    );
+
+    logic return_clk;
+
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (read_pending[plane][3]),
+      .scan_enable (scan_enable),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      hist_data[plane] <= zero_pending[plane][3] ? '0 : hist_rdata[plane];
     end
 
     compensator_plane u_plane (
@@ -437,21 +510,31 @@ module compensator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_pending       <= '0;
-      cfg_pending_plane <= '0;
-      cfg_pending_slot  <= '0;
-      sum_pending       <= '0;
-      sum_pending_plane <= '0;
-      cfg_rvalid        <= 1'b0;
-      cfg_rdata         <= '0;
-      sum_valid         <= 1'b0;
-      sum_value         <= '0;
+      sum_pending[1:0]       <= '0;
+      sum_pending_plane[1:0] <= '0;
     end else begin
-      cfg_pending       <= {cfg_pending[3:0], request_read & cfg_hit & ~pass_port};
-      cfg_pending_plane <= {cfg_pending_plane[3:0], cfg_plane};
-      cfg_pending_slot  <= {cfg_pending_slot[3:0], cfg_slot};
-      sum_pending       <= {sum_pending[3:0], sum_grant};
-      sum_pending_plane <= {sum_pending_plane[3:0], sum_plane};
+      sum_pending[1:0]       <= {sum_pending[0], sum_grant};
+      sum_pending_plane[1:0] <= {sum_pending_plane[0], sum_plane};
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pending            <= '0;
+      cfg_pending_plane      <= '0;
+      cfg_pending_slot       <= '0;
+      sum_pending[4:2]       <= '0;
+      sum_pending_plane[4:2] <= '0;
+      cfg_rvalid             <= 1'b0;
+      cfg_rdata              <= '0;
+      sum_valid              <= 1'b0;
+      sum_value              <= '0;
+    end else begin
+      cfg_pending            <= {cfg_pending[3:0], request_read & cfg_hit & ~pass_port};
+      cfg_pending_plane      <= {cfg_pending_plane[3:0], cfg_plane};
+      cfg_pending_slot       <= {cfg_pending_slot[3:0], cfg_slot};
+      sum_pending[4:2]       <= sum_pending[3:1];
+      sum_pending_plane[4:2] <= sum_pending_plane[3:1];
 
       cfg_rvalid <= cfg_pending[4];
       cfg_rdata  <= '0;

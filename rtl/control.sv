@@ -3,6 +3,7 @@ module control #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
 
   input  logic             cfg_write,
   input  logic             cfg_read,
@@ -48,14 +49,41 @@ module control #(
   assign register_space  = cfg_address[13:5] == 9'h1e0;
   assign register_index  = cfg_address[4:0];
 
+  // Every gate here is also open in reset, since a gated register could
+  // otherwise miss its asynchronous reset in simulation.
+
   // gains and enables
+  // A register write is taken one cycle after its pulse, from a registered
+  // decode. The address and data stay on the bus until the next access, and
+  // the next access comes two cycles after a write at the earliest.
+  logic       register_write;
+  logic       gain_load;
+  logic       gain_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_write <= 1'b0;
+    end else begin
+      register_write <= cfg_write && register_space;
+    end
+  end
+
+  assign gain_load = register_write | ~rst_n;
+
+  clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_x      <= '0;
       gain_y      <= '0;
       fast_enable <= 1'b1;
       slow_enable <= 1'b1;
-    end else if (cfg_write && register_space) begin
+    end else begin
       if (register_index[4:3] == 2'd0 && register_index[2:0] != 3'd7) begin
         gain_x[register_index[2:0]] <= cfg_wdata;
       end
@@ -69,34 +97,69 @@ module control #(
     end
   end
 
-  // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // event counters, each clocked by its own event pulse
+  logic [5:0]       count_event;
+  logic [5:0]       count_clk;
+  logic [5:0][15:0] count_next;
+
+  assign count_event = {abandon_valid, count_duplicate, count_missing_last, count_invalid, count_dropped, count_frame};
+  assign count_next  = {abandoned + 16'(abandon_count), duplicate + 16'd1, missing_last + 16'd1,
+                        invalid + 16'd1, dropped + 16'd1, frames + 16'd1};
+
+  for (genvar n = 0; n < 6; n++) begin : g_count
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_event[n] | ~rst_n),
+      .scan_enable (scan_enable),
+      .gated_clk   (count_clk[n])
+    );
+  end
+
+  always_ff @(posedge count_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      frames       <= '0;
-      dropped      <= '0;
-      invalid      <= '0;
-      missing_last <= '0;
-      duplicate    <= '0;
-      abandoned    <= '0;
+      frames <= '0;
     end else begin
-      if (count_frame) begin
-        frames <= frames + 16'd1;
-      end
-      if (count_dropped) begin
-        dropped <= dropped + 16'd1;
-      end
-      if (count_invalid) begin
-        invalid <= invalid + 16'd1;
-      end
-      if (count_missing_last) begin
-        missing_last <= missing_last + 16'd1;
-      end
-      if (count_duplicate) begin
-        duplicate <= duplicate + 16'd1;
-      end
-      if (abandon_valid) begin
-        abandoned <= abandoned + 16'(abandon_count);
-      end
+      frames <= count_next[0];
+    end
+  end
+
+  always_ff @(posedge count_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else begin
+      dropped <= count_next[1];
+    end
+  end
+
+  always_ff @(posedge count_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      invalid <= '0;
+    end else begin
+      invalid <= count_next[2];
+    end
+  end
+
+  always_ff @(posedge count_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_last <= '0;
+    end else begin
+      missing_last <= count_next[3];
+    end
+  end
+
+  always_ff @(posedge count_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      duplicate <= '0;
+    end else begin
+      duplicate <= count_next[4];
+    end
+  end
+
+  always_ff @(posedge count_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      abandoned <= '0;
+    end else begin
+      abandoned <= count_next[5];
     end
   end
 
@@ -123,7 +186,19 @@ module control #(
   end
 
   // response, zero outside the pulse
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = cfg_read | cfg_rvalid | ~rst_n;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata  <= '0;

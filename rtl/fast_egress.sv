@@ -1,6 +1,7 @@
 module fast_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        setpoint_valid,
   input  logic [31:0] setpoint_word,
   output logic [3:0]  setpoint_space,
@@ -62,6 +63,21 @@ module fast_egress (
     end
   end
 
+  // An entry changes only on a pop, which needs a head, or on a push. Both
+  // pushes come from registers in their units, which keeps fast_ready off
+  // the enable. The gate is open in reset, so that the port reads zero.
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = head_valid | setpoint_valid | resp_valid | ~rst_n;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (queue_clk)
+  );
+
   // The late fast_ready would fan out to every entry bit, so each entry takes
   // the pop from its own kept copy of the head flag.
   for (genvar i = 0; i < DEPTH; i++) begin : g_pop
@@ -76,7 +92,7 @@ module fast_egress (
 
     assign pop_entry[i] = head_copy[i] & fast_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_data[i] <= '0;
       end else begin

@@ -139,6 +139,7 @@ module fofb #(
 
   // projection to the FIFO
   logic        fifo_write;
+  logic        fifo_pending;
   logic [31:0] fifo_wdata;
   logic        fifo_full;
   logic        fifo_stopped;
@@ -155,6 +156,7 @@ module fofb #(
   ) u_ingress (
     .clk                (core_clock),
     .rst_n              (core_rst_n),
+    .scan_enable        (scan_en),
     .ingress_valid      (ingress_valid),
     .ingress_data       (ingress_data),
     .ingress_ready      (ingress_ready),
@@ -188,6 +190,7 @@ module fofb #(
   reference u_reference (
     .clk         (core_clock),
     .rst_n       (core_rst_n),
+    .scan_enable (scan_en),
     .beat_valid  (beat_valid),
     .beat_index  (beat_index),
     .beat_x      (beat_x),
@@ -237,6 +240,7 @@ module fofb #(
   ) u_control (
     .clk                (core_clock),
     .rst_n              (core_rst_n),
+    .scan_enable        (scan_en),
     .cfg_write          (cfg_write),
     .cfg_read           (cfg_read),
     .cfg_address        (cfg_address),
@@ -311,6 +315,7 @@ module fofb #(
     .sum_value       (sum_value),
     .fifo_write      (fifo_write),
     .fifo_wdata      (fifo_wdata),
+    .fifo_pending    (fifo_pending),
     .fifo_full       (fifo_full),
     .fifo_stopped    (fifo_stopped),
     .abandon_valid   (abandon_valid),
@@ -327,6 +332,7 @@ module fofb #(
   fast_egress u_fast_egress (
     .clk            (core_clock),
     .rst_n          (core_rst_n),
+    .scan_enable    (scan_en),
     .setpoint_valid (setpoint_valid),
     .setpoint_word  (setpoint_word),
     .setpoint_space (setpoint_space),
@@ -343,6 +349,8 @@ module fofb #(
     .wr_clk      (core_clock),
     .wr_rst_n    (core_rst_n),
     .wr_en       (fifo_write),
+    .wr_pending  (fifo_pending),
+    .scan_enable (scan_en),
     .wr_data     (fifo_wdata),
     .wr_full     (fifo_full),
     .wr_stopped  (fifo_stopped),

@@ -3,6 +3,7 @@ module ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic        ingress_valid,
   // bits 61:50 are ignored in every beat kind
@@ -150,20 +151,38 @@ module ingress #(
   // and stays for the next one.
   assign seen_wide = {48'd0, seen};
 
+  // A beat is taken only while ready is high, and the frame and bus state
+  // change only while a beat is held. Both gates are open in reset.
+  logic input_load;
+  logic input_clk;
+  logic held_load;
+  logic held_clk;
+
+  assign input_load = ingress_ready | ~rst_n;
+  assign held_load  = held | ~rst_n;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (input_clk)
+  );
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (held_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held          <= 1'b0;
-      kind          <= '0;
-      word          <= '0;
-      in_range_held <= 1'b0;
-      seen_group    <= '0;
+      held       <= 1'b0;
+      seen_group <= '0;
     end else begin
       if (accept) begin
-        held          <= 1'b1;
-        kind          <= ingress_data[63:62];
-        word          <= ingress_data[49:0];
-        in_range_held <= ingress_data[47:40] < 8'd80;
-        seen_group    <= seen_wide[{ingress_data[46:43], 3'd0} +: 8];
+        held       <= 1'b1;
+        seen_group <= seen_wide[{ingress_data[46:43], 3'd0} +: 8];
       end else begin
         if (consume) begin
           held <= 1'b0;
@@ -172,6 +191,18 @@ module ingress #(
           seen_group <= '0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind          <= '0;
+      word          <= '0;
+      in_range_held <= 1'b0;
+    end else if (accept) begin
+      kind          <= ingress_data[63:62];
+      word          <= ingress_data[49:0];
+      in_range_held <= ingress_data[47:40] < 8'd80;
     end
   end
 
@@ -195,7 +226,7 @@ module ingress #(
   end
 
   // frame tracking
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       seen               <= '0;
       need_first         <= 1'b1;
@@ -241,16 +272,10 @@ module ingress #(
     if (!rst_n) begin
       cfg_write    <= 1'b0;
       cfg_read     <= 1'b0;
-      cfg_address  <= '0;
-      cfg_wdata    <= '0;
       read_pending <= 1'b0;
     end else begin
       cfg_write <= write_issue;
       cfg_read  <= read_issue;
-      if (write_issue || read_issue) begin
-        cfg_address <= word[45:32];
-        cfg_wdata   <= word[15:0];
-      end
       if (read_issue) begin
         read_pending <= 1'b1;
       end else if (cfg_rvalid) begin
@@ -259,18 +284,46 @@ module ingress #(
     end
   end
 
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_address <= '0;
+      cfg_wdata   <= '0;
+    end else if (write_issue || read_issue) begin
+      cfg_address <= word[45:32];
+      cfg_wdata   <= word[15:0];
+    end
+  end
+
   // read response, held until taken
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = read_pending | ~rst_n;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
-      resp_word  <= '0;
     end else begin
       if (read_pending && cfg_rvalid) begin
         resp_valid <= 1'b1;
-        resp_word  <= {2'b01, cfg_address, cfg_rdata};
       end else if (read_done) begin
         resp_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_word <= '0;
+    end else if (read_pending && cfg_rvalid) begin
+      resp_word <= {2'b01, cfg_address, cfg_rdata};
     end
   end
 

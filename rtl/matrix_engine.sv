@@ -87,9 +87,6 @@ module matrix_engine #(
       entry_first <= 1'b0;
       entry_write <= '0;
       entry_read  <= '0;
-      entry_word  <= '0;
-      entry_slot  <= '0;
-      entry_data  <= '0;
     end else begin
       entry_start <= beat_valid;
       entry_write <= cfg_write ? bank_select : '0;
@@ -98,15 +95,38 @@ module matrix_engine #(
         entry_index <= beat_index;
         entry_first <= beat_first;
       end
-      if (cfg_write || cfg_read) begin
-        entry_word <= cfg_address[10:2];
-        entry_slot <= cfg_address[1:0];
-        entry_data <= cfg_wdata;
-      end
     end
   end
 
-  // broadcast, one stage on each side of the centre before the groups
+  // the bus holds address and data between accesses
+  logic access_load;
+  logic access_clk;
+
+  assign access_load = cfg_write | cfg_read | ~rst_n;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_word <= '0;
+      entry_slot <= '0;
+      entry_data <= '0;
+    end else begin
+      entry_word <= cfg_address[10:2];
+      entry_slot <= cfg_address[1:0];
+      entry_data <= cfg_wdata;
+    end
+  end
+
+  // Broadcast, one stage on each side of the centre before the groups. A
+  // group's pipeline runs from its start to two cycles after its last term,
+  // which is engine_busy a cycle late, and in reset.
+  logic        west_active;
   logic        west_start;
   logic [6:0]  west_index;
   logic        west_first;
@@ -118,6 +138,7 @@ module matrix_engine #(
   logic        west_diff_load;
   logic [15:0] west_diff;
 
+  logic        east_active;
   logic        east_start;
   logic [6:0]  east_index;
   logic        east_first;
@@ -129,64 +150,115 @@ module matrix_engine #(
   logic        east_diff_load;
   logic [15:0] east_diff;
 
+  // The stage copies the entry registers, which change only with a beat, an
+  // access or the cycle after either. The difference changes only with
+  // diff_valid.
+  logic broadcast_open;
+  logic broadcast_clk;
+  logic diff_load;
+  logic diff_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      broadcast_open <= 1'b1;
+    end else begin
+      broadcast_open <= beat_valid | entry_start | cfg_write | cfg_read | (|entry_write) | (|entry_read);
+    end
+  end
+
+  assign diff_load = diff_valid | ~rst_n;
+
+  clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (broadcast_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (broadcast_clk)
+  );
+
+  clock_gate u_diff_gate (
+    .clk         (clk),
+    .enable      (diff_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (diff_clk)
+  );
+
   // the two sides carry equal values, so synthesis must not merge them
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      west_start     <= 1'b0;
-      west_index     <= '0;
-      west_first     <= 1'b0;
-      west_write     <= '0;
-      west_read      <= '0;
-      west_word      <= '0;
-      west_slot      <= '0;
-      west_data      <= '0;
+      west_active    <= 1'b1;
       west_diff_load <= 1'b0;
-      west_diff      <= '0;
+      east_active    <= 1'b1;
+      east_diff_load <= 1'b0;
     end else begin
-      west_start     <= entry_start;
-      west_index     <= entry_index;
-      west_first     <= entry_first;
-      west_write     <= entry_write[1:0];
-      west_read      <= entry_read[1:0];
-      west_word      <= entry_word;
-      west_slot      <= entry_slot;
-      west_data      <= entry_data;
+      west_active    <= engine_busy;
       west_diff_load <= diff_valid;
-      west_diff      <= diff_x;
+      east_active    <= engine_busy;
+      east_diff_load <= diff_valid;
     end
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge broadcast_clk or negedge rst_n) begin
     if (!rst_n) begin
-      east_start     <= 1'b0;
-      east_index     <= '0;
-      east_first     <= 1'b0;
-      east_write     <= '0;
-      east_read      <= '0;
-      east_word      <= '0;
-      east_slot      <= '0;
-      east_data      <= '0;
-      east_diff_load <= 1'b0;
-      east_diff      <= '0;
+      west_start <= 1'b0;
+      west_index <= '0;
+      west_first <= 1'b0;
+      west_write <= '0;
+      west_read  <= '0;
+      west_word  <= '0;
+      west_slot  <= '0;
+      west_data  <= '0;
     end else begin
-      east_start     <= entry_start;
-      east_index     <= entry_index;
-      east_first     <= entry_first;
-      east_write     <= entry_write[3:2];
-      east_read      <= entry_read[3:2];
-      east_word      <= entry_word;
-      east_slot      <= entry_slot;
-      east_data      <= entry_data;
-      east_diff_load <= diff_valid;
-      east_diff      <= diff_y;
+      west_start <= entry_start;
+      west_index <= entry_index;
+      west_first <= entry_first;
+      west_write <= entry_write[1:0];
+      west_read  <= entry_read[1:0];
+      west_word  <= entry_word;
+      west_slot  <= entry_slot;
+      west_data  <= entry_data;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge broadcast_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_start <= 1'b0;
+      east_index <= '0;
+      east_first <= 1'b0;
+      east_write <= '0;
+      east_read  <= '0;
+      east_word  <= '0;
+      east_slot  <= '0;
+      east_data  <= '0;
+    end else begin
+      east_start <= entry_start;
+      east_index <= entry_index;
+      east_first <= entry_first;
+      east_write <= entry_write[3:2];
+      east_read  <= entry_read[3:2];
+      east_word  <= entry_word;
+      east_slot  <= entry_slot;
+      east_data  <= entry_data;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge diff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_diff <= '0;
+      east_diff <= '0;
+    end else begin
+      west_diff <= diff_x;
+      east_diff <= diff_y;
     end
   end
 
   // gather request, one stage on each side
   logic       west_gather;
   logic [4:0] west_gather_index;
+  logic       east_gather;
   logic [3:0] east_gather_index;
   logic       gather_pending;
   logic       gather_upper;
@@ -205,8 +277,10 @@ module matrix_engine #(
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      east_gather       <= 1'b0;
       east_gather_index <= '0;
     end else begin
+      east_gather       <= gather_request;
       east_gather_index <= gather_index[3:0];
     end
   end
@@ -222,6 +296,7 @@ module matrix_engine #(
   end
 
   // bank groups, west to east
+  logic [3:0]       group_active;
   logic [3:0]       group_start;
   logic [3:0][6:0]  group_index;
   logic [3:0]       group_first;
@@ -232,6 +307,7 @@ module matrix_engine #(
   logic [3:0][8:0]  group_word;
   logic [3:0][1:0]  group_slot;
   logic [3:0][15:0] group_data;
+  logic [3:0]       group_gather;
   logic [3:0][3:0]  group_gather_select;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][15:0] share_coef;
@@ -240,9 +316,11 @@ module matrix_engine #(
   logic [3:0][15:0] partner_coef;
   logic [3:0][31:0] partner_term;
   logic [3:0][31:0] gather_value;
+  logic [3:0]       group_rnext;
   logic [3:0]       group_rvalid;
   logic [3:0][15:0] group_rdata;
 
+  assign group_active    = {east_active, east_active, west_active, west_active};
   assign group_start     = {east_start, east_start, west_start, west_start};
   assign group_index     = {east_index, east_index, west_index, west_index};
   assign group_first     = {east_first, east_first, west_first, west_first};
@@ -254,6 +332,7 @@ module matrix_engine #(
   assign group_slot      = {east_slot, east_slot, west_slot, west_slot};
   assign group_data      = {east_data, east_data, west_data, west_data};
 
+  assign group_gather        = {east_gather, east_gather, west_gather, west_gather};
   assign group_gather_select = {east_gather_index, east_gather_index, west_gather_index[3:0], west_gather_index[3:0]};
 
   // at two lanes the lower group of each plane multiplies for the upper one
@@ -268,6 +347,7 @@ module matrix_engine #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_enable     (scan_enable),
+      .active          (group_active[b]),
       .start           (group_start[b]),
       .start_index     (group_index[b]),
       .start_first     (group_first[b]),
@@ -277,6 +357,7 @@ module matrix_engine #(
       .partner_coef    (partner_coef[b]),
       .share_term   (share_term[b]),
       .partner_term (partner_term[b]),
+      .gather_load     (group_gather[b]),
       .gather_select   (group_gather_select[b]),
       .gather_value    (gather_value[b]),
       .cfg_write       (group_write[b]),
@@ -284,21 +365,37 @@ module matrix_engine #(
       .cfg_word        (group_word[b]),
       .cfg_slot        (group_slot[b]),
       .cfg_wdata       (group_data[b]),
+      .cfg_rnext       (group_rnext[b]),
       .cfg_rvalid      (group_rvalid[b]),
       .cfg_rdata       (group_rdata[b])
     );
   end
 
   // gather return at the centre
+  logic gather_clk;
+
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (gather_pending | ~rst_n),
+    .scan_enable (scan_enable),
+    .gated_clk   (gather_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gather_valid <= 1'b0;
-      gather_x     <= '0;
-      gather_y     <= '0;
     end else begin
       gather_valid <= gather_pending;
-      gather_x     <= gather_upper ? gather_value[1] : gather_value[0];
-      gather_y     <= gather_upper ? gather_value[3] : gather_value[2];
+    end
+  end
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_x <= '0;
+      gather_y <= '0;
+    end else begin
+      gather_x <= gather_upper ? gather_value[1] : gather_value[0];
+      gather_y <= gather_upper ? gather_value[3] : gather_value[2];
     end
   end
 
@@ -307,8 +404,26 @@ module matrix_engine #(
   logic [15:0] west_rdata;
   logic        east_rvalid;
   logic [15:0] east_rdata;
+  logic        return_open;
+  logic        return_clk;
 
+  // open from the cycle a group's read data arrives until the last stage has cleared
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_open <= 1'b1;
+    end else begin
+      return_open <= (|group_rnext) | (|group_rvalid) | west_rvalid | east_rvalid;
+    end
+  end
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       west_rvalid <= 1'b0;
       west_rdata  <= '0;

@@ -13,6 +13,7 @@ module projection (
   input  logic [31:0] sum_value,
   output logic        fifo_write,
   output logic [31:0] fifo_wdata,
+  output logic        fifo_pending,
   input  logic        fifo_full,
   input  logic        fifo_stopped,
   output logic        abandon_valid,
@@ -186,14 +187,15 @@ module projection (
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_memory
     sram_512x64 u_proj (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .read    (proj_read[plane]),
-      .write   (proj_write[plane]),
-      .address (proj_address[plane]),
-      .wdata   (proj_wdata),
-      .wmask   (proj_wmask),
-      .rdata   (proj_rdata[plane])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_enable (scan_enable),
+      .read        (proj_read[plane]),
+      .write       (proj_write[plane]),
+      .address     (proj_address[plane]),
+      .wdata       (proj_wdata),
+      .wmask       (proj_wmask),
+      .rdata       (proj_rdata[plane])
     );
   end
 
@@ -208,8 +210,6 @@ module projection (
       coef_pending       <= '0;
       coef_pending_plane <= '0;
       coef_pending_slot  <= '0;
-      cfg_rvalid         <= 1'b0;
-      cfg_rdata          <= '0;
     end else begin
       cfg_pending        <= {cfg_pending[1:0], cfg_read & cfg_hit};
       cfg_pending_plane  <= {cfg_pending_plane[1:0], cfg_plane};
@@ -217,8 +217,35 @@ module projection (
       coef_pending       <= {coef_pending[1:0], coef_read} & {3{~abandon}};
       coef_pending_plane <= {coef_pending_plane[1:0], group_plane};
       coef_pending_slot  <= {coef_pending_slot[1:0], group_next[1:0]};
-      cfg_rvalid         <= cfg_pending[2];
-      cfg_rdata          <= cfg_pending[2] ? cfg_read_word[{cfg_pending_slot[2], 4'd0} +: 16] : '0;
+    end
+  end
+
+  // configuration read data, zero outside the pulse
+  logic response_open;
+  logic response_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_open <= 1'b1;
+    end else begin
+      response_open <= cfg_pending[1] | cfg_pending[2];
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rvalid <= 1'b0;
+      cfg_rdata  <= '0;
+    end else begin
+      cfg_rvalid <= cfg_pending[2];
+      cfg_rdata  <= cfg_pending[2] ? cfg_read_word[{cfg_pending_slot[2], 4'd0} +: 16] : '0;
     end
   end
 
@@ -400,7 +427,8 @@ module projection (
     end
   end
 
-  assign fifo_write = fifo_write_hold & ~fifo_full;
+  assign fifo_write   = fifo_write_hold & ~fifo_full;
+  assign fifo_pending = fifo_write_hold;
   assign fifo_wdata = {1'b0, out_corrector, increment};
 
 endmodule

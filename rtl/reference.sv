@@ -1,6 +1,7 @@
 module reference (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic        beat_valid,
   input  logic [6:0]  beat_index,
@@ -47,14 +48,15 @@ module reference (
   assign golden_mask    = cfg_address[0] ? 32'hffff_0000 : 32'h0000_ffff;
 
   sram_256x32 u_golden (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .read    (golden_read),
-    .write   (golden_write),
-    .address (golden_address),
-    .wdata   ({cfg_wdata, cfg_wdata}),
-    .wmask   (golden_mask),
-    .rdata   (golden_word)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .read        (golden_read),
+    .write       (golden_write),
+    .address     (golden_address),
+    .wdata       ({cfg_wdata, cfg_wdata}),
+    .wmask       (golden_mask),
+    .rdata       (golden_word)
   );
 
   // readings wait for the golden word
@@ -82,13 +84,31 @@ module reference (
   assign wide_x = {reading_x[15], reading_x} - {golden_word[31], golden_word[31:16]};
   assign wide_y = {reading_y[15], reading_y} - {golden_word[15], golden_word[15:0]};
 
+  logic diff_load;
+  logic diff_clk;
+
+  assign diff_load = beat_pipe[2] | ~rst_n;
+
+  clock_gate u_diff_gate (
+    .clk         (clk),
+    .enable      (diff_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (diff_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diff_valid <= 1'b0;
-      diff_x     <= '0;
-      diff_y     <= '0;
     end else begin
       diff_valid <= beat_pipe[2];
+    end
+  end
+
+  always_ff @(posedge diff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_x <= '0;
+      diff_y <= '0;
+    end else begin
       if (beat_pipe[2]) begin
         if (!reading_use) begin
           diff_x <= '0;
@@ -109,7 +129,25 @@ module reference (
   end
 
   // configuration read data, zero outside the pulse
+  logic response_open;
+  logic response_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_open <= 1'b1;
+    end else begin
+      response_open <= cfg_pipe[1] | cfg_pipe[2];
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_open),
+    .scan_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata  <= '0;

@@ -1,6 +1,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -16,30 +17,64 @@ module sram_256x64 (
   logic [63:0] pin_data;
   logic [63:0] pin_mask;
   logic [63:0] macro_data;
+  logic        read_arrived;
+  logic        pin_load;
+  logic        pin_clk;
+  logic        data_clk;
+  logic        capture_clk;
+
+  // The pin registers run in reset and in the cycle after each access, so
+  // that the synchronous clear of the enables reaches the macro. Otherwise
+  // the macro would repeat its last access every cycle.
+  assign pin_load = ~rst_n | read | write | pin_enable;
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (pin_clk)
+  );
+
+  // the macro samples its data and mask pins only on a write
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write),
+    .scan_enable (scan_enable),
+    .gated_clk   (data_clk)
+  );
+
+  // the macro holds its output between reads, so the capture loads only as a read's data arrives
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_arrived),
+    .scan_enable (scan_enable),
+    .gated_clk   (capture_clk)
+  );
 
   // pin registers, enables cleared synchronously in reset
   // Each memory keeps its own set beside its pins, so synthesis must not
   // merge them with another memory's equal registers.
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     pin_enable <= rst_n & (read | write);
     pin_write  <= rst_n & write;
     pin_read   <= rst_n & read;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
     if (read | write) begin
       pin_address <= address;
     end
-    if (write) begin
-      pin_data <= wdata;
-      pin_mask <= wmask;
-    end
   end
 
-  // the macro holds its output between reads, so the capture needs no enable
+  (* keep *)
+  always_ff @(posedge data_clk) begin
+    pin_data <= wdata;
+    pin_mask <= wmask;
+  end
+
   always_ff @(posedge clk) begin
+    read_arrived <= pin_read;
+  end
+
+  always_ff @(posedge capture_clk) begin
     rdata <= macro_data;
   end
 
