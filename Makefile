@@ -22,7 +22,7 @@ image: $(BUILD)/place.png
 # stage inputs
 common := flow/config.tcl
 synth_inputs := design.json $(RTL_FILES) $(common) flow/synth.tcl
-floorplan_inputs := $(BUILD)/synth.v $(common) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/func.sdc
+floorplan_inputs := $(BUILD)/synth.v $(common) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/func.sdc $(wildcard doc/pin_order/*.txt)
 scan_inputs := $(BUILD)/floorplan.odb $(common) flow/open.tcl flow/scan.tcl constraints/func.sdc
 pdn_inputs := $(BUILD)/scan.odb $(common) flow/open.tcl flow/pdn.tcl
 place_inputs := $(BUILD)/pdn.odb $(common) flow/open.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc
@@ -126,6 +126,54 @@ test-check-four-state:
 	  echo "the four-state check passed a start without reset"; exit 1; \
 	else grep "FOUR-STATE FAIL" $(BUILD)/four_state_no_reset.log; echo "the four-state check rejected a start without reset, as expected"; fi
 
+.PHONY: compare-arithmetic test-compare-arithmetic
+
+# the arithmetic units against their release 1.0 copies, cycle by cycle
+compare_dir := $(BUILD)/compare_arithmetic
+compare_multiplier := tests/arithmetic/multiplier_compare_tb.sv tests/arithmetic/pipelined_multiplier_release_1_0.sv tests/arithmetic/prefix_adder_release_1_0.sv
+compare_lane := tests/arithmetic/lane_compare_tb.sv tests/arithmetic/lane_multiplier_release_1_0.sv tests/arithmetic/prefix_adder_release_1_0.sv rtl/prefix_adder.sv
+compare_adder := tests/arithmetic/adder_compare_tb.sv tests/arithmetic/prefix_adder_release_1_0.sv
+
+# compare DIRECTORY TOP FILES: build and run one testbench, log in DIRECTORY
+compare = mkdir -p $(1) && \
+  verilator --binary --timing -j $(NUM_THREADS) --top-module $(2) -Wno-fatal -Wno-lint -Wno-style \
+    --Mdir $(1)/obj $(3) > $(1)/verilator.log 2>&1 \
+    || { tail -n 30 $(1)/verilator.log; echo "COMPARE FAIL: build"; exit 1; }; \
+  $(1)/obj/V$(2) > $(1)/run.log 2>&1
+
+# pass NAME: the run must end in a pass
+pass = grep "^COMPARE PASS" $(compare_dir)/$(1)/run.log || { cat $(compare_dir)/$(1)/run.log; exit 1; }
+
+compare-arithmetic:
+	@$(call compare,$(compare_dir)/multiplier,multiplier_compare_tb,$(compare_multiplier) rtl/pipelined_multiplier.sv rtl/prefix_adder.sv); \
+	  $(call pass,multiplier)
+	@$(call compare,$(compare_dir)/lane,lane_compare_tb,$(compare_lane) rtl/lane_multiplier.sv); \
+	  $(call pass,lane)
+	@$(call compare,$(compare_dir)/adder,adder_compare_tb,$(compare_adder) rtl/prefix_adder.sv); \
+	  $(call pass,adder)
+
+# Broken copies must fail by a mismatch, a build error does not count. In
+# the multipliers one sum of the carry-save tree becomes an OR, in the adder
+# one group propagate of the Brent-Kung tree.
+broken_tree := s/= x ^ y ^ z;/= x ^ y | z;/
+broken_adder := s/= carry_propagate\[stage\]\[i\] & /= carry_propagate[stage][i] | /
+
+# reject NAME TOP FILES ORIGINAL SED
+reject = mkdir -p $(compare_dir)/broken_$(1) && \
+  sed '$(5)' $(4) > $(compare_dir)/broken_$(1)/$(notdir $(4)) && \
+  if cmp -s $(4) $(compare_dir)/broken_$(1)/$(notdir $(4)); then echo "the broken copy of $(4) is unchanged"; exit 1; fi; \
+  if $(call compare,$(compare_dir)/broken_$(1),$(2),$(3) $(compare_dir)/broken_$(1)/$(notdir $(4))); then \
+    echo "the comparison passed a broken $(1)"; exit 1; fi; \
+  if grep -q "^COMPARE FAIL: [1-9][0-9]* cycles compared, [1-9][0-9]* mismatches" $(compare_dir)/broken_$(1)/run.log; then \
+    head -n 2 $(compare_dir)/broken_$(1)/run.log; grep "^COMPARE FAIL" $(compare_dir)/broken_$(1)/run.log; \
+    echo "the comparison rejected the broken $(1), as expected"; \
+  else cat $(compare_dir)/broken_$(1)/run.log; echo "the broken $(1) did not fail by a mismatch"; exit 1; fi
+
+test-compare-arithmetic:
+	@$(call reject,multiplier,multiplier_compare_tb,$(compare_multiplier) rtl/prefix_adder.sv,rtl/pipelined_multiplier.sv,$(broken_tree))
+	@$(call reject,lane,lane_compare_tb,$(compare_lane),rtl/lane_multiplier.sv,$(broken_tree))
+	@$(call reject,adder,adder_compare_tb,$(compare_adder),rtl/prefix_adder.sv,$(broken_adder))
+
 # sign-off checks that CI runs, each into its own folder
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -135,7 +183,7 @@ signoff-function:
 signoff-early: $(BUILD)/place.odb
 	signoff run signoff/fofb.toml -j $(NUM_THREADS) --early $(BUILD)/place.odb --out build/signoff/early
 
-ci: signoff-function check-four-state test-check-four-state place check-floorplan test-check-floorplan check-modes target-report signoff-early
+ci: signoff-function check-four-state test-check-four-state compare-arithmetic test-compare-arithmetic place check-floorplan test-check-floorplan check-modes target-report signoff-early
 
 .PHONY: check-four-state test-check-four-state signoff-function signoff-early ci
 
@@ -326,6 +374,100 @@ test-compare-views:
 	  echo "the views comparison passed a buffer that the change list lacks"; exit 1; \
 	else grep "VIEWS DIFFER" $(ECO_BUILD)/cases/extra_buffer.log; echo "the views comparison rejected a buffer that the change list lacks, as expected"; fi
 
+# power and clock-tree tables of a level and its sign-off run, written under
+# TABLES so that a read-only build can be measured too
+.PHONY: power-table clock-tree-table test-power-table release-tables
+LEVEL ?= $(notdir $(BUILD))
+SIGNOFF_DIR ?= $(dir $(BUILD))signoff/$(LEVEL)
+TABLES ?= $(BUILD)/tables
+POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
+CLOCK_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+power_table = python3 scripts/power_table.py $(1) $(BUILD)/final.v --level $(LEVEL) --report $(SIGNOFF_DIR)/report.json
+
+power-table:
+	@mkdir -p $(TABLES)
+	@$(call power_table,$(POWER_INSTANCES)) > $(TABLES)/power_$(LEVEL).txt || { cat $(TABLES)/power_$(LEVEL).txt; exit 1; }
+	@cat $(TABLES)/power_$(LEVEL).txt
+
+clock-tree-table:
+	@mkdir -p $(TABLES)
+	@CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_TABLE=$(TABLES)/clock_tree_$(LEVEL).txt \
+	  $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash scripts/clock_tree_table.tcl \
+	  > $(TABLES)/clock_tree_$(LEVEL).log 2>&1 || { grep -v GRT-0240 $(TABLES)/clock_tree_$(LEVEL).log | tail -n 20; exit 1; }
+	@cat $(TABLES)/clock_tree_$(LEVEL).txt
+
+# copies of the power file cut mid-line and at a line end, one with a total
+# doubled, and a missing one, each of which must fail
+test-power-table:
+	@mkdir -p $(TABLES)/cases
+	head -c $$(( $$(stat -c %s $(POWER_INSTANCES)) / 2 + 7 )) $(POWER_INSTANCES) > $(TABLES)/cases/cut_mid_line.tsv
+	head -n $$(( $$(wc -l < $(POWER_INSTANCES)) / 2 )) $(POWER_INSTANCES) > $(TABLES)/cases/cut_line_end.tsv
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$6 > 0 && !done { $$6 = 2 * $$6; done = 1 } 1' $(POWER_INSTANCES) > $(TABLES)/cases/doubled_total.tsv
+	@for case in cut_mid_line cut_line_end doubled_total missing; do \
+	  if $(call power_table,$(TABLES)/cases/$$case.tsv) > $(TABLES)/cases/$$case.log 2>&1; then \
+	    echo "the power table passed $$case.tsv"; exit 1; \
+	  else grep "POWER TABLE FAIL" $(TABLES)/cases/$$case.log || { cat $(TABLES)/cases/$$case.log; exit 1; }; fi; \
+	done; echo "the power table rejected every damaged power file, as expected"
+
+# both levels, the unit counts and the tables in one record
+RECORD ?= $(TABLES)/release.txt
+RECORD_SOURCE ?= the working tree
+tables_make = $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST))
+record_command = make $(if $(filter-out Makefile,$(MAKEFILE_LIST)),$(addprefix -f ,$(MAKEFILE_LIST)) )release-tables \
+  BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) TABLES=$(TABLES) RECORD=$(RECORD) RECORD_SOURCE='$(RECORD_SOURCE)'
+
+release-tables:
+	$(tables_make) power-table clock-tree-table
+	$(tables_make) power-table clock-tree-table BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) TABLES=$(TABLES)
+	$(tables_make) unit-counts BUILD=$(TABLES)
+	@{ echo "generated by $(record_command), from $(RECORD_SOURCE)"; \
+	  for level in $(notdir $(BUILD)) $(notdir $(ECO_BUILD)); do echo; cat $(TABLES)/power_$$level.txt; done; \
+	  echo; echo "cells by unit from make unit-counts (synthesis that keeps the hierarchy)"; cat $(TABLES)/unit_counts/units.txt; \
+	  for level in $(notdir $(BUILD)) $(notdir $(ECO_BUILD)); do echo; cat $(TABLES)/clock_tree_$$level.txt; done; \
+	} > $(RECORD)
+	@echo "$(RECORD) written"
+
+# memory clocks on the free-running trees, after the tree and once routed
+.PHONY: check-memory-clocks test-check-memory-clocks gate-enables test-gate-enables
+MEMORY_CLOCK_ODBS ?= $(BUILD)/cts.odb $(BUILD)/final.odb
+check-memory-clocks: $(MEMORY_CLOCK_ODBS)
+	@for odb in $(MEMORY_CLOCK_ODBS); do \
+	  CHECK_ODB=$$odb $(OPENROAD) -exit -no_init -no_splash scripts/check_memory_clocks.tcl || exit 1; \
+	done
+
+# one memory clocked from a net below a clock gate, in a copy of each database, which must fail
+test-check-memory-clocks: $(MEMORY_CLOCK_ODBS)
+	@mkdir -p $(BUILD)/cases
+	@for odb in $(MEMORY_CLOCK_ODBS); do \
+	  copy=$(BUILD)/cases/memory_clock_below_gate_$$(basename $$odb); \
+	  CASE_ODB=$$odb CASE_COPY=$$copy $(OPENROAD) -exit -no_init -no_splash tests/cases/memory_clock_below_gate.tcl \
+	    > $${copy%.odb}_case.log 2>&1 || { tail -n 20 $${copy%.odb}_case.log; exit 1; }; \
+	  if CHECK_ODB=$$copy $(OPENROAD) -exit -no_init -no_splash scripts/check_memory_clocks.tcl > $${copy%.odb}.log 2>&1; then \
+	    echo "the memory clock check passed a memory clocked below a gate in $$copy"; exit 1; \
+	  elif grep -q "^FAIL .*sg13g2_slgcp" $${copy%.odb}.log; then \
+	    grep "^FAIL" $${copy%.odb}.log; echo "the memory clock check rejected a memory clocked below a gate in $$copy, as expected"; \
+	  else tail -n 20 $${copy%.odb}.log; echo "the memory clock check failed on $$copy without naming the gate"; exit 1; fi; \
+	done
+
+# setup at every clock gate's enable at the 125 MHz period, and at a period
+# too short for them, which must fail
+GATE_PERIOD ?= 8.0
+GATE_SHORT_PERIOD ?= 3.0
+gate-enables: $(BUILD)/cts.odb
+	GATE_PERIOD=$(GATE_PERIOD) $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash scripts/gate_enables.tcl \
+	  > $(BUILD)/gate_enables.log 2>&1 || { tail -n 30 $(BUILD)/gate_enables.log; exit 1; }
+	@cat $(BUILD)/gate_enables.txt; tail -n 1 $(BUILD)/gate_enables.log
+
+test-gate-enables: $(BUILD)/cts.odb
+	@mkdir -p $(BUILD)/cases
+	@if GATE_PERIOD=$(GATE_SHORT_PERIOD) GATE_PREFIX=$(BUILD)/cases/gate_enables_short $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash \
+	    scripts/gate_enables.tcl > $(BUILD)/cases/gate_enables_short.log 2>&1; then \
+	  echo "the gate enable check passed at $(GATE_SHORT_PERIOD) ns"; exit 1; \
+	elif grep -q "^FAIL .*/GATE setup slack" $(BUILD)/cases/gate_enables_short.txt; then \
+	  grep -c "^FAIL .*/GATE setup slack" $(BUILD)/cases/gate_enables_short.txt | sed 's/$$/ gates fail setup/'; \
+	  echo "the gate enable check rejected a $(GATE_SHORT_PERIOD) ns period, as expected"; \
+	else tail -n 20 $(BUILD)/cases/gate_enables_short.log; echo "the gate enable check failed at $(GATE_SHORT_PERIOD) ns without a slack"; exit 1; fi
+
 # feed points at the chip's TopMetal2 straps, committed as the sign-off
 # configuration reads them
 .PHONY: power-sources check-power-sources
@@ -391,10 +533,11 @@ test-check-eco-size: $(ECO_BUILD)/eco.odb
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN_CHECKS := check-four-state test-check-four-state check-floorplan test-check-floorplan \
   check-floorplan-routed check-scan-shift test-scan-shift clock-report test-clock-report check-tm2 test-check-tm2 \
-  check-power-sources views read-views test-read-views check-eco-size test-check-eco-size
-ECO_OWN_CHECKS := check-floorplan-routed check-scan-shift clock-report check-tm2 check-power-sources views read-views
+  check-power-sources views read-views test-read-views check-eco-size test-check-eco-size \
+  compare-arithmetic test-compare-arithmetic check-memory-clocks test-check-memory-clocks gate-enables test-gate-enables
+ECO_OWN_CHECKS := check-floorplan-routed check-scan-shift clock-report check-tm2 check-power-sources views read-views check-memory-clocks
 LEVEL_OWN_CHECKS := compare-views test-compare-views
-eco_make = $(MAKE) --no-print-directory -o $(ECO_BUILD)/final.odb BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD)
+eco_make = $(MAKE) --no-print-directory -o $(ECO_BUILD)/final.odb BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) MEMORY_CLOCK_ODBS=$(ECO_BUILD)/final.odb
 signoff: final eco
 	@failed=""; mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory pin-orders || failed="$$failed pin-orders"; \

@@ -57,8 +57,8 @@ set tie_low {sg13g2_tielo L_LO}
 # floorplan
 # The outline was recomputed at RTL freeze so that the placed design fills 52%
 # of the core, 3.5 times as long as tall.
-set die_width [expr {[info exists ::env(DIE_WIDTH)] ? double($::env(DIE_WIDTH)) : 4109.0}]
-set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? double($::env(DIE_HEIGHT)) : 1174.0}]
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? double($::env(DIE_WIDTH)) : 3980.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? double($::env(DIE_HEIGHT)) : 1137.0}]
 set core_margin 20.0
 set site CoreSite
 set ingress_channel 150.0
@@ -92,9 +92,16 @@ set hold_margin 0.03
 # Liberty's fanout limit of 8 binds the clock nets too, leaves included.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# Buffers 150 um apart save some of the trunk buffers. At 200 um more were
+# saved, but the skew came within 0.12 ns of its target.
+set cts_buffer_distance 150
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
+# A leaf drives at most eight clock pins, which buf_4 manages, but left to
+# choose the tool put buf_8 on every leaf. With buf_2 leaves or buf_4 within
+# the tree, the tree missed its skew or insertion target.
+set cts_tree_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_4
 set cts_hold_margin 0.05
 set cts_memory_levels 2
 set slow_clock_mux u_slow_clock_mux.u_cell

@@ -6,8 +6,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $route_layers -clock $route_layers
 
 # The memories' clock pins leave the clock net while the trees are built, and
-# join them again above the flip-flops that capture their reads, so that a read
-# launches ahead of its capture.
+# join them again on the free-running tree above the flip-flops that capture
+# their reads, so that a read launches ahead of its capture.
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -24,7 +24,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer
+  -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_leaf_buffer
 
 # memory clock pins on the tree
 proc load_count {net} {
@@ -37,10 +38,62 @@ proc load_count {net} {
 proc tree_parent {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return NULL }
-  set master [[$driver getInst] getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} { return NULL }
-  return [[[$driver getInst] findITerm A] getNet]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} { return [[$inst findITerm A] getNet] }
+  if {[string match sg13g2_slgcp_* $master]} { return [[$inst findITerm CLK] getNet] }
+  return NULL
 }
+proc is_gated {net} {
+  set key [$net getName]
+  if {[dict exists $::gated $key]} { return [dict get $::gated $key] }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set result 0
+  } elseif {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} {
+    set result 1
+  } else {
+    set parent [tree_parent $net]
+    set result [expr {$parent eq "NULL" ? 0 : [is_gated $parent]}]
+  }
+  dict set ::gated $key $result
+  return $result
+}
+set gated {}
+
+# Leaves of free-running registers, for memories whose captures sit behind a
+# clock gate. A tap below a gate would stop the memory clock with it.
+proc free_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {$registers && ![is_gated $net]} { lappend leaves [list $net {*}[[$driver getInst] getLocation]] }
+  }
+  return $leaves
+}
+proc nearest_leaf {inst leaves} {
+  set box [[$inst findITerm A_CLK] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  foreach item $leaves {
+    lassign $item net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $nearest} {
+      set best $net
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
 foreach inst $memories {
   set leaves {}
   foreach iterm [$inst getITerms] {
@@ -51,15 +104,22 @@ foreach inst $memories {
     }
   }
   if {![dict size $leaves]} { error "no read capture found for [$inst getName]" }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set net [$block findNet $leaf]
+  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  if {[is_gated $leaf]} {
+    if {![info exists free]} { set free [free_leaves] }
+    set captured [$leaf getName]
+    set leaf [nearest_leaf $inst $free]
+    if {$leaf eq "NULL"} { error "no free-running leaf for [$inst getName]" }
+    puts "[$inst getName]: captures on gated $captured, tapped above free-running [$leaf getName]"
+  }
+  set net $leaf
   for {set level 0} {$level < $cts_memory_levels || [load_count $net] >= $cts_cluster_size} {incr level} {
     set parent [tree_parent $net]
-    if {$parent eq "NULL"} { error "[$inst getName]: the tree above $leaf has only $level levels" }
+    if {$parent eq "NULL"} { error "[$inst getName]: the tree above [$leaf getName] has only $level levels" }
     set net $parent
   }
   [$inst findITerm A_CLK] connect $net
-  puts "[$inst getName] clocked from [$net getName], $level levels above $leaf"
+  puts "[$inst getName] clocked from [$net getName], $level levels above [$leaf getName]"
 }
 
 set_propagated_clock [all_clocks]
