@@ -435,19 +435,20 @@ check-memory-clocks: $(MEMORY_CLOCK_ODBS)
 	  CHECK_ODB=$$odb $(OPENROAD) -exit -no_init -no_splash scripts/check_memory_clocks.tcl || exit 1; \
 	done
 
-# one memory clocked from a net below a clock gate, in a copy of each database, which must fail
+# one memory clocked from a net below a clock gate, and one from the slow
+# tree, in copies of each database, each of which must fail
 test-check-memory-clocks: $(MEMORY_CLOCK_ODBS)
 	@mkdir -p $(BUILD)/cases
-	@for odb in $(MEMORY_CLOCK_ODBS); do \
-	  copy=$(BUILD)/cases/memory_clock_below_gate_$$(basename $$odb); \
-	  CASE_ODB=$$odb CASE_COPY=$$copy $(OPENROAD) -exit -no_init -no_splash tests/cases/memory_clock_below_gate.tcl \
+	@for odb in $(MEMORY_CLOCK_ODBS); do for kind in gate slow; do \
+	  copy=$(BUILD)/cases/memory_clock_$${kind}_$$(basename $$odb); \
+	  CASE_KIND=$$kind CASE_ODB=$$odb CASE_COPY=$$copy $(OPENROAD) -exit -no_init -no_splash tests/cases/memory_clock_below_gate.tcl \
 	    > $${copy%.odb}_case.log 2>&1 || { tail -n 20 $${copy%.odb}_case.log; exit 1; }; \
 	  if CHECK_ODB=$$copy $(OPENROAD) -exit -no_init -no_splash scripts/check_memory_clocks.tcl > $${copy%.odb}.log 2>&1; then \
-	    echo "the memory clock check passed a memory clocked below a gate in $$copy"; exit 1; \
-	  elif grep -q "^FAIL .*sg13g2_slgcp" $${copy%.odb}.log; then \
-	    grep "^FAIL" $${copy%.odb}.log; echo "the memory clock check rejected a memory clocked below a gate in $$copy, as expected"; \
-	  else tail -n 20 $${copy%.odb}.log; echo "the memory clock check failed on $$copy without naming the gate"; exit 1; fi; \
-	done
+	    echo "the memory clock check passed a memory clocked from the wrong net in $$copy"; exit 1; \
+	  elif grep -q "^FAIL .*\(sg13g2_slgcp\|tree of u_slow_clock_mux\)" $${copy%.odb}.log; then \
+	    grep "^FAIL" $${copy%.odb}.log; echo "the memory clock check rejected $$copy, as expected"; \
+	  else tail -n 20 $${copy%.odb}.log; echo "the memory clock check failed on $$copy for another reason"; exit 1; fi; \
+	done; done
 
 # setup at every clock gate's enable at the 125 MHz period, and at a period
 # too short for them, which must fail

@@ -61,39 +61,6 @@ proc is_gated {net} {
 }
 set gated {}
 
-# Leaves of free-running registers, for memories whose captures sit behind a
-# clock gate. A tap below a gate would stop the memory clock with it.
-proc free_leaves {} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-          && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} { incr registers }
-    }
-    if {$registers && ![is_gated $net]} { lappend leaves [list $net {*}[[$driver getInst] getLocation]] }
-  }
-  return $leaves
-}
-proc nearest_leaf {inst leaves} {
-  set box [[$inst findITerm A_CLK] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  foreach item $leaves {
-    lassign $item net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "NULL" || $distance < $nearest} {
-      set best $net
-      set nearest $distance
-    }
-  }
-  return $best
-}
-
 foreach inst $memories {
   set leaves {}
   foreach iterm [$inst getITerms] {
@@ -105,15 +72,10 @@ foreach inst $memories {
   }
   if {![dict size $leaves]} { error "no read capture found for [$inst getName]" }
   set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-  if {[is_gated $leaf]} {
-    if {![info exists free]} { set free [free_leaves] }
-    set captured [$leaf getName]
-    set leaf [nearest_leaf $inst $free]
-    if {$leaf eq "NULL"} { error "no free-running leaf for [$inst getName]" }
-    puts "[$inst getName]: captures on gated $captured, tapped above free-running [$leaf getName]"
-  }
+  # A tap below the capture's gate would stop the memory clock with it, so
+  # the climb goes on past any gate.
   set net $leaf
-  for {set level 0} {$level < $cts_memory_levels || [load_count $net] >= $cts_cluster_size} {incr level} {
+  for {set level 0} {$level < $cts_memory_levels || [load_count $net] >= $cts_cluster_size || [is_gated $net]} {incr level} {
     set parent [tree_parent $net]
     if {$parent eq "NULL"} { error "[$inst getName]: the tree above [$leaf getName] has only $level levels" }
     set net $parent

@@ -68,6 +68,12 @@ foreach inst [$block getInsts] {
       lappend failures "$name: no clock multiplexer between A_CLK and [lindex $cells end]"
       continue
     }
+    # every memory belongs to clk_core
+    set root [lindex [lindex $cells $mux] 0]
+    if {$root ne [lindex $::clock_muxes 0]} {
+      lappend failures "$name: clocked from the tree of $root"
+      continue
+    }
     set depth $mux
   }
   puts [format "%-56s from %-40s %s" $name [$net getName] \

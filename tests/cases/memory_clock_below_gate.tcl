@@ -17,6 +17,12 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# or, as the second case, from the slow clock's root
+if {[info exists ::env(CASE_KIND)] && $::env(CASE_KIND) eq "slow"} {
+  set gate [$block findInst $slow_clock_mux]
+  set net [[$gate findITerm X] getNet]
+}
+
 set memory NULL
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set memory $inst; break }
