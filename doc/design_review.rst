@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below is a case that failed on the plan as first written, the fix now
 in the specification, and the testbench run or flow run that covers it. A
 second set of cases, found later by reading the plan, follows in the second
-table.
+table. The plan for release 1.1 was reviewed in the same way against the
+release 1.0 RTL and scripts before the RTL was changed, and its cases follow
+in the third table.
 
 Plan review
 -----------
@@ -90,3 +92,35 @@ Second review
      - medium
      - A repeated index with the last flag closes only the open frame. Its reading is dropped and counted in ``DUPLICATE``.
      - run ``errors``
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With a memory's read captures behind a clock gate, the tree script taps ``A_CLK`` two levels above the capture leaf, which now lies under the gate, so the macro misses the edge that samples its address. Separately, the 512-word wrapper clears ``pin_enable`` through its D input, so behind a gate closed in reset the memory repeats its last access in every cycle.
+     - high
+     - Every memory clock is tapped from the free-running ``clk_core`` tree above any gate, and ``A_CLK`` stays on the wrapper's free clock. The pin registers load in reset and in the cycle after each access.
+     - ``make check-memory-clocks`` on the post-tree and routed databases, with ``make test-check-memory-clocks`` (a memory moved below a gate and one moved to the slow tree, in copies of both, must fail); run ``reset_core`` of the locked bench on the 1.1 RTL (resets mid-pass, while the pass uses the history memories, and around coefficient and projection writes, each word then read back)
+   * - Gating the compensator control (port schedule, read pending, cleared flags, counters) outside the pass leaves the projection's window-sum requests and the configuration history reads unanswered, so no slow increment is sent and the ingress stalls on a read.
+     - high
+     - The control's enable is registered and high during a pass and whenever a history request from the projection or the configuration port is in flight, including its return cycles.
+     - runs ``workload`` (one window projected) and ``configuration`` (history words read between passes and during a projection) of the locked bench on the 1.1 RTL, against the model
+   * - A gate's clock pin is reached earlier than its leaves by the tree below it, so an enable path that meets 7.0 ns with ideal clocks can miss 8.0 ns once the tree is built.
+     - high
+     - Each enable comes from a register beside its gate. Where the condition is known only in its own cycle, the enable stays shallow and its budget is 7.0 ns less the insertion below the gate, checked with propagated clocks.
+     - ``make gate-enables``: setup at every gate's enable at 8.0 ns with propagated clocks on the post-tree database (worst slack: see the release 1.1 run record), with ``make test-gate-enables`` failing at 3.0 ns; sign-off's setup slack on both levels
+   * - Making the multiplier's addend a row of the first-cycle tree samples ``hist_data`` and ``state2`` one cycle early, so either the state is wrong or every history read moves, on a port already booked at one corrector every 4 cycles.
+     - high
+     - The addend is still taken in the second cycle and merged by one carry-save level ahead of the single 48-bit adder, so every operand is taken in the same cycle as at 1.0.
+     - ``make compare-arithmetic``: each rebuilt unit against its 1.0 copy cycle by cycle at the ports, no mismatch in 408,336 cycles of the multiplier (both parameter sets), 408,064 of the lane multiplier and 400,374 of the adder, with ``make test-compare-arithmetic`` failing on broken copies; the locked bench on the 1.1 RTL
+   * - The pin script centres each group on its channel, so a narrower outline moves every north and south pin from its committed position, and the neighbours' hand-off no longer matches.
+     - medium
+     - Every pin keeps its committed position along its edge wherever that lies over its channel or on its edge. A pin that would have to move stops the floorplan and is named, and a move is recorded in the integration notes.
+     - ``flow/pins.tcl`` stops on a pin outside its channel (a trial outline of 3,700 x 1,128 um stops on four ingress pins); sign-off's rebuilt check of the pin-order files on both levels

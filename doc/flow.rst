@@ -24,7 +24,7 @@ Stages
    * - ``make floorplan``
      - ``floorplan.tcl``, ``macros.tcl``, ``pins.tcl``
      - ``floorplan.odb``
-     - ABC's buffers removed, ties spread, outline, tracks, memories with halos, channel blockages, pins, clock multiplexers fixed beside the clock pins
+     - ABC's buffers removed, ties spread, outline, tracks, memories with halos, channel blockages, pins at their committed positions (the stage stops with a list of any that no longer fit), clock multiplexers fixed beside the clock pins
    * - ``make scan``
      - ``scan.tcl``
      - ``scan.odb``
@@ -44,7 +44,7 @@ Stages
    * - ``make cts``
      - ``cts.tcl``
      - ``cts.odb``
-     - clock trees below the multiplexers, memory clock pins two levels early, slow tree delayed to the FIFO's core side, constraints read again with the tree built, setup and hold repair
+     - clock trees below the multiplexers with buf_4 leaves and a buf_8 tree, each clock gate the root of its subtree, memory clock pins two levels early and above every gate, slow tree delayed to the FIFO's core side, constraints read again with the tree built, setup and hold repair
    * - ``make test-hold``
      - ``test_hold.tcl``
      - ``test_hold.odb``
@@ -80,8 +80,9 @@ synthesis and of the constraints that the flow reads. ``make cell-counts`` synth
 and 8 lanes into ``build/fofb/lanesN``. A stage is redone only when the content
 of one of its inputs changes: each stage keeps the hashes of its inputs in
 ``STAGE.inputs``, and that file is rewritten only when they differ, so a file
-that is touched but not changed redoes nothing. Each stage leaves its log and
-its run time in seconds beside the checkpoint.
+that is touched but not changed redoes nothing. The committed pin orders in
+``doc/pin_order`` are inputs of the floorplan stage. Each stage leaves its log
+and its run time in seconds beside the checkpoint.
 
 Synthesis keeps the ``clock_gate`` cells of the RTL and infers no others. The
 pads, the clock gates, the scan and delay cells and ``sg13g2_dfrbp_2`` are not
@@ -171,12 +172,13 @@ writes its worst slack to ``mode_MODE.txt``.
 Floorplan
 ---------
 
-The die is 4,109 x 1,174 um, the outline fixed at RTL freeze (the trial die was
-3,500 x 1,000 um), with a core margin of 20 um, which the rows round to
-20.16 um at the west and 22.68 um at the south. The memories are found
+The die is 3,980 x 1,137 um, the outline fixed at the release 1.1 RTL freeze
+(release 1.0 used 4,109 x 1,174 um and the trial die was 3,500 x 1,000 um),
+with a core margin of 20 um, which the rows round to 20.16 um at the west and
+22.68 um at the south. The memories are found
 by their instance names (ending in ``u_macro``) under each unit. Both rows are
 flush with the core's four edges, so each channel takes the length that the
-four memories leave, 930.56 um against the required 150 um and 100 um. The
+four memories leave, 801.92 um against the required 150 um and 100 um. The
 memories' signal pins lie on one long edge, so the north row is upright and
 the south row and golden are mirrored, which turns every pin row towards the
 band. Golden is centred under the ingress channel, 80 um below the north row.
@@ -185,9 +187,19 @@ Each memory has a 10 um halo without rows. A soft blockage over each channel
 keeps logic out of it and leaves room for buffers. The tracks on Metal1 to
 Metal5 have the site's 0.48 um pitch across and the row's 0.42 um pitch along.
 
-Pins are on every fourth track (1.92 um) on the north and south edges and
-every fifth (2.10 um) on the east and west, centred on their channel or on the
-band, in bus-bit order from west to east and from south to north.
+``flow/pins.tcl`` places every pin at the centre, layer and width given for it
+in ``doc/pin_order``, which the neighbouring blocks are built against. The
+committed pins lie on every fourth track (1.92 um) on the north and south
+edges and every fifth (2.10 um) on the east and west, in bus-bit order from
+west to east and from south to north. The stage stops with a list of every pin
+whose committed position no longer lies over its channel (north and south) or
+on its edge (east and west), and also when a port has no committed position or
+is committed twice, or when a pin lands off its committed centre after
+snapping to the tracks. In trial floorplans of the 1.1 netlist the outlines of
+4,109 x 1,174 um and 3,950 x 1,128 um both gave pin-order files equal byte for
+byte to the committed ones, and one of 3,700 x 1,128 um stopped on ``ingress_data[62]``, ``[63]``,
+``ingress_valid`` and ``ingress_ready``, which lie at 2,111.04 to 2,116.80 um
+beyond its ingress channel (1,589.12 to 2,110.72 um).
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +275,42 @@ database.
 Clock trees
 -----------
 
-The memories' clock pins leave the clock nets while the trees are built and
-join them again two levels above the flip-flops that capture their reads. The
-leaves have at most eight flip-flops within 60 um, and buffers stand at most
-100 um apart. Both multiplexers are fixed at the west edge beside the clock
-pins by the floorplan, so ``clk_scan`` reaches them together and each tree
-starts there. Delay cells are then added at the root of the slow tree, below
-its multiplexer, until its mean insertion delay at the slow corner is as close
-as they can bring it to the mean of the FIFO's core-side registers, which
+The memories' clock pins leave the clock nets while the trees are built. The
+leaves are sg13g2_buf_4 with at most eight flip-flops within 60 um, and the
+tree above them is built of sg13g2_buf_8 with buffers at most 150 um apart.
+Left to choose, the tool put sg13g2_buf_8 on every leaf. On release 1.0's
+placement these settings took the tree from 2,468 buf_8 to 1,293 buf_8 and
+1,005 buf_4, with the estimated skew in func at the slow corner going from
+0.519 to 0.623 ns and the insertion delay from 4.377 to 4.452 ns. With buf_2
+leaves or buf_4 within the tree it missed its skew or insertion target, and
+with buffers 200 um apart its skew came within 0.12 ns of the target.
+
+The tree builder gives each clock gate a subtree of its own with the gate at
+its root, and the gates' clock pins form a further tree above them. It may
+clone a gate to share out its loads, and on the 1.1 netlist it cloned one, so
+the post-tree database has 144 gates against 143 in the netlist. Each memory
+then joins the tree again two levels above the leaf that clocks most of its
+read captures. The climb goes further while the net already drives eight loads
+or lies below a clock gate, since a tap below a gate would stop the memory's
+clock with it. ``make check-memory-clocks`` holds every memory to the
+``clk_core`` tree above every gate.
+
+With the gates of 1.1 the tree came out with 0.89 ns of spread over the
+``clk_core`` registers at the slow corner on estimated wires, against a target
+of 0.8 ns. The small gated subtrees were late, and so were two leaves at the
+end of one heavily loaded net, while the registers that share a net with the
+gates' clock pins were early. The tree stage therefore trims the spread once
+the memories are tapped. A tree buffer whose loads see an edge slower than
+0.3 ns is replaced by sg13g2_buf_16, and then, in two rounds, the registers
+that arrive more than 0.62 ns before the latest are moved behind an
+sg13g2_buf_2 of their own, one net at a time (``insert_buffer -load_pins``).
+The figures of the trimmed tree are in the release 1.1 run record.
+
+Both multiplexers are fixed at the west edge beside the clock pins by the
+floorplan, so ``clk_scan`` reaches them together and each tree starts there.
+Delay cells are then added at the root of the slow tree, below its
+multiplexer, until its mean insertion delay at the slow corner is as close as
+they can bring it to the mean of the FIFO's core-side registers, which
 exchange data with the slow domain. The cells are tried largest first
 (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1, sg13g2_buf_1), and a cell that
 would widen the gap is taken out again. The constraints are read again with the
@@ -345,8 +385,10 @@ base's DEF, since a round that touches nothing leaves a database equal to the
 base's, which the check refuses as its own start. The power workload runs the
 bench at 8.0 ns.
 
-Own checks on the final layout
-------------------------------
+Own checks
+----------
+
+These checks run on the final layout unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +429,45 @@ Own checks on the final layout
      - ``scripts/compare_views.py``
      - an instance of the 125 MHz views differs from the base's (netlist, parasitics, abstract, timing models, layout; dates aside) without being named in the ECO's change list
      - ``test-compare-views``: one buffer added to the ECO's netlist
+   * - ``check-memory-clocks``
+     - ``scripts/check_memory_clocks.tcl``
+     - on the post-tree and the routed database, a memory's ``A_CLK`` is unconnected, or its net traced back to the clock port passes a cell other than a buffer, inverter, delay cell or clock multiplexer (a clock gate in particular), or it belongs to the tree of ``clk_slow``'s multiplexer, or no memory is found
+     - ``test-check-memory-clocks``: in copies of both databases, one memory clocked from a net below a clock gate, and one from the root of the slow tree
+   * - ``gate-enables``
+     - ``scripts/gate_enables.tcl``
+     - on the post-tree database at a ``clk_core`` period of 8.0 ns (``GATE_PERIOD``), slow corner and propagated clocks, a gate's enable has negative setup slack or no setup check, a gate clocks no register, or no gate is found
+     - ``test-gate-enables``: the same at 3.0 ns, which must fail on setup slack at a gate's enable
+   * - ``compare-arithmetic``
+     - ``tests/arithmetic/*_compare_tb.sv``, Verilator
+     - on the RTL, ``pipelined_multiplier`` (both parameter sets), ``lane_multiplier`` or the 37-bit Brent-Kung ``prefix_adder`` differs in any cycle from its release 1.0 copy in ``tests/arithmetic``, over corner and random operands from a fixed seed (with rounding ties for the multipliers), or a testbench does not build
+     - ``test-compare-arithmetic``: a copy of each with one sum of its carry-save tree (multipliers) or one group propagate of its Brent-Kung tree (adder) turned into an OR, which must fail by a mismatch
+   * - ``power-table``
+     - ``scripts/power_table.py``
+     - sign-off's power file of a level is missing, cut or unreadable, its components do not add up to a total, it and the final netlist list different instances or cells, the classes or units do not add up to the file's total, or the total differs from the sign-off report's power
+     - ``test-power-table``: the power file cut mid-line and at a line end, one with a total doubled, and a missing one
+   * - ``clock-tree-table``
+     - ``scripts/clock_tree_table.tcl``
+     - a clock port reaches no cell or no register, the routed length of a tree net cannot be read, the constraints or parasitics give a warning, or other than nine memory clock pins are timed
+     - none
+   * - ``release-tables``
+     - ``Makefile``
+     - ``power-table`` or ``clock-tree-table`` fails on either level, or ``unit-counts`` fails
+     - none
+
+``make gate-enables`` writes ``gate_enables.txt`` with the number of gates,
+the worst and mean slack and the ten worst gates, each with its enable
+arrival, clock arrival, insertion below it and leaf count.
+``make power-table`` writes a level's power on the workload run by class
+(flip-flops, clock tree, other logic, memories) and by unit, with the clock
+tree traced through the final netlist and each gated subtree counted with its
+gate's unit. ``make clock-tree-table`` writes each tree's cells, sinks and
+routed wire level by level from its clock port, the flip-flops and memories
+below each gate and the insertion delays at the slow corner from sign-off's
+parasitics. ``make release-tables`` runs both on the base and the 125 MHz ECO
+and ``make unit-counts``, and writes them into one record that starts with
+the command that made it and the source it was run on. ``TABLES``,
+``SIGNOFF_DIR`` and ``LEVEL`` let these targets read a build folder that they
+do not write to.
 
 ``make pin-orders`` writes the pin order of each edge from the final database
 into ``pin_order/`` of the build folder, and sign-off's rebuilt check holds
@@ -407,9 +488,10 @@ from a clean checkout and writes the pin orders of both. It then starts
 ``signoff run signoff/fofb.toml`` into ``build/signoff/fofb`` and
 ``signoff run signoff/fofb_125.toml`` into ``build/signoff/fofb_125`` side by
 side, with ``-j 6`` each (``SIGNOFF_JOBS``), and runs beside them every own
-check above, the routed-layout checks again on the ECO database (floorplan,
-scan shift, clock trees, TopMetal2, feed points, views and their read-back),
-and the comparison of the two levels' views. Each check runs whatever the
+check above but the three tables, the routed-layout checks again on the ECO
+database (floorplan, scan shift, clock trees, memory clocks, TopMetal2, feed
+points, views and their read-back), and the comparison of the two levels'
+views. Each check runs whatever the
 others gave. The target fails if any own check fails or if either run's
 verdict is not SIGNOFF PASS. ``SIGNOFF_ARGS`` passes ``--record`` or
 ``--release`` to both runs. With ``--record`` both runs write

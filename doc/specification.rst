@@ -63,17 +63,18 @@ Planned size
 ~~~~~~~~~~~~
 
 The first estimate of the block was about 31,000 cells. The planned size is
-now the freeze synthesis of the frozen RTL at L = 2 (``make synth``), which
-gives 66,892 logic cells, 9,299 of them flip-flops. Logic cells are counted as
-the synthesis report counts them: every cell except buffers and ties, with
-flip-flops and the nine memory macros included.
+now the freeze synthesis of the release 1.1 RTL at L = 2 (``make synth``),
+which gives 53,171 logic cells, 9,325 of them flip-flops. Release 1.0 gave
+66,892 logic cells and 9,299 flip-flops. Logic cells are counted as the
+synthesis report counts them: every cell except buffers and ties, with
+flip-flops, clock gates and the nine memory macros included.
 
 That synthesis is flat, so the counts by unit below come from a second
 synthesis of the same RTL with the same settings in which every instance is
 kept as a module (``make unit-counts``). Gates are the logic cells other than
 flip-flops and macros. A row leaves out the modules that have rows of their
 own, so the rows add up to the totals. Prefix adders are counted in the module
-that contains them.
+that contains them, and every clock gate is counted in the ``clock_gate`` row.
 
 .. list-table::
    :header-rows: 1
@@ -86,75 +87,75 @@ that contains them.
      - flip-flops
    * - ``ingress``
      - 1
-     - 625
+     - 618
      - 222
-     - 625
+     - 618
      - 222
    * - ``reference``, golden wrapper aside
      - 1
-     - 491
-     - 92
-     - 491
-     - 92
+     - 496
+     - 93
+     - 496
+     - 93
    * - ``matrix_engine``, broadcast, gather return and pass timing
      - 1
-     - 210
-     - 297
-     - 210
-     - 297
+     - 204
+     - 302
+     - 204
+     - 302
    * - ``bank_group``, lower group of a plane, lane aside
      - 2
-     - 3,305
-     - 725
-     - 6,610
-     - 1,450
+     - 3,282
+     - 727
+     - 6,564
+     - 1,454
    * - ``bank_group``, upper group of a plane
      - 2
-     - 3,290
-     - 683
-     - 6,580
-     - 1,366
+     - 3,292
+     - 685
+     - 6,584
+     - 1,370
    * - ``lane_multiplier``, 16 x 16
      - 2
-     - 2,347
-     - 51
-     - 4,694
-     - 102
+     - 1,630
+     - 53
+     - 3,260
+     - 106
    * - ``compensator``, port schedule, cleared flags and counters
      - 1
-     - 2,599
-     - 684
-     - 2,599
-     - 684
+     - 2,418
+     - 688
+     - 2,418
+     - 688
    * - ``compensator_plane``, multipliers aside
      - 2
-     - 4,188
+     - 3,237
      - 603
-     - 8,376
+     - 6,474
      - 1,206
    * - ``pipelined_multiplier``, 32 x 16, in the compensator planes
      - 4
-     - 5,973
-     - 135
-     - 23,892
-     - 540
+     - 3,767
+     - 126
+     - 15,068
+     - 504
    * - ``projection``, multiplier aside
      - 1
-     - 3,734
-     - 596
-     - 3,734
-     - 596
+     - 3,710
+     - 597
+     - 3,710
+     - 597
    * - ``pipelined_multiplier``, 32 x 16, in the projection
      - 1
-     - 6,680
-     - 148
-     - 6,680
-     - 148
+     - 3,783
+     - 139
+     - 3,783
+     - 139
    * - ``fast_egress``
      - 1
-     - 2,304
+     - 2,371
      - 271
-     - 2,304
+     - 2,371
      - 271
    * - ``slow_egress``
      - 1
@@ -164,15 +165,15 @@ that contains them.
      - 33
    * - ``control``
      - 1
-     - 1,026
-     - 339
-     - 1,026
-     - 339
+     - 1,206
+     - 340
+     - 1,206
+     - 340
    * - ``async_fifo``, synchronizers aside
      - 1
-     - 1,203
+     - 1,201
      - 274
-     - 1,203
+     - 1,201
      - 274
    * - ``sync_bit``
      - 12
@@ -188,27 +189,27 @@ that contains them.
      - 2
    * - ``sram_512x64``
      - 6
-     - 33
+     - 34
+     - 205
      - 204
-     - 198
-     - 1,224
+     - 1,230
    * - ``sram_256x64``
      - 2
-     - 414
-     - 203
-     - 828
-     - 406
+     - 31
+     - 204
+     - 62
+     - 408
    * - ``sram_256x32``
      - 1
-     - 222
-     - 107
-     - 222
-     - 107
+     - 31
+     - 108
+     - 31
+     - 108
    * - ``clock_gate``
-     - 67
+     - 143
      - 1
      - 0
-     - 67
+     - 143
      - 0
    * - ``clock_mux``
      - 2
@@ -226,12 +227,12 @@ that contains them.
      -
      -
      -
-     - 70,517
-     - 9,383
+     - 54,575
+     - 9,371
 
-With their submodules and memory wrappers the matrix engine comes to 22,325
-logic cells (4,031 flip-flops), the compensator to 38,535 (2,836) and the
-projection to 11,635 (1,152).
+With their submodules, memory wrappers and clock gates the matrix engine comes
+to 20,907 logic cells (4,052 flip-flops), the compensator to 26,844 (2,806)
+and the projection to 8,717 (1,146).
 
 .. list-table::
    :header-rows: 1
@@ -240,46 +241,48 @@ projection to 11,635 (1,152).
      - hierarchical count, ``make unit-counts``
      - freeze synthesis, ``make synth``
    * - logic cells
-     - 79,909
-     - 66,892
+     - 63,955
+     - 53,171
    * - flip-flops
-     - 9,383
-     - 9,299
+     - 9,371
+     - 9,325
    * - memory macros
      - 9
      - 9
    * - buffers
-     - 3,769
-     - 71,544
+     - 3,704
+     - 56,960
    * - ties
-     - 62
+     - 58
      - 2
 
-The hierarchical count is 13,017 logic cells (19%) above the flat one because
-each module is mapped without its neighbours. The 42 prefix adders come to
-18,769 cells as modules of their own, while the flat synthesis merges each
-with the carry-save rows that feed it and removes the sum bits that nothing
-reads, such as the low 13 bits of each compensator multiplier's 48-bit sum.
-The flat synthesis also merges registers that are equal in two modules, such as
-the slot pipeline of each upper bank group and that of the lower group beside
-it, and so has 84 fewer flip-flops. The floorplan stage removes all 71,544 of
-its buffers (``RSZ-0026``), so they never reach the layout.
+The hierarchical count is 10,784 logic cells (20%) above the flat one because
+each module is mapped without its neighbours. The 22 prefix adders come to
+9,991 cells as modules of their own, while the flat synthesis merges each with
+the carry-save rows that feed it and removes the sum bits that nothing reads,
+such as the low 13 bits of each compensator multiplier's 48-bit sum. The flat
+synthesis also merges or removes registers that are equal or unused once the
+modules meet, and so has 46 fewer flip-flops. The floorplan stage removes all
+56,960 of its buffers (``RSZ-0026``), so they never reach the layout.
 
-The size is about twice the estimate mainly because of the arithmetic. The
-five 32 x 16 multipliers, two in each compensator plane and one in the
-projection, come to 31,260 logic cells, as much as the whole estimate. Each is
-built from four 8 x 16 carry-save slices with a 26-bit prefix adder each, a
-carry-save merge of the slices and the addend, and a 48-bit prefix adder,
-because the generic multiply maps to a chain of adders that misses 7.0 ns. Each
-compensator plane adds four 37-bit prefix adders (520 cells each) and the
-saturation of its state words. The matrix engine keeps its 64 accumulators of
-32 bits in flip-flops (2,048), and each bank group reads its 16 through two
-16-to-1 selects of 32 bits, one for the accumulate and one for the gather. The
-pin and capture registers of the nine memories add 1,737 flip-flops. The fast
-egress prepares both outcomes of the pop for each of its eight words, so that
-the late ``fast_ready`` drives only the last select, which gives 2,304 gates
-for a queue of 256 bits. The 256-word wrappers load their data and mask pins
-only on a write, which costs 414 and 222 gates against 33 in ``sram_512x64``.
+The size is about 1.7 times the estimate, mainly because of the arithmetic.
+The five 32 x 16 multipliers, two in each compensator plane and one in the
+projection, come to 19,494 logic cells in the hierarchical count, against
+31,260 at release 1.0, where each summed four 8 x 16 slices with a 26-bit
+prefix adder apiece before a second carry-save merge and a 48-bit adder. Each
+is now one Booth tree reduced to a registered sum and carry, one carry-save
+level for the addend and a single 48-bit prefix adder (see Multipliers and
+adders). Each compensator plane adds four 37-bit prefix adders (281 cells
+each, 520 at release 1.0) and the saturation of its state words. The matrix
+engine keeps its 64 accumulators of 32 bits in flip-flops (2,048), and each
+bank group reads its 16 through two 16-to-1 selects of 32 bits, one for the
+accumulate and one for the gather. The pin, capture and arrival registers of
+the nine memories add 1,746 flip-flops. The fast egress prepares both outcomes
+of the pop for each of its eight words, so that the late ``fast_ready`` drives
+only the last select, which gives 2,371 gates for a queue of 256 bits. Every
+memory wrapper loads its data and mask registers through a clock gate that
+opens on a write, so none needs a select on them (31 to 34 gates each,
+against 414 and 222 in the 256-word wrappers of release 1.0).
 
 Arithmetic widths
 ~~~~~~~~~~~~~~~~~
@@ -349,6 +352,64 @@ finishes no later than cycle c mod 16 of the beat's sequence (c mod 32 at L = 2)
 and two pairs finish every cycle at L = 4, so the compensator never waits for
 the engine after the first pair.
 
+Multipliers and adders
+~~~~~~~~~~~~~~~~~~~~~~
+
+The arithmetic units give the same result in the same cycle as at release
+1.0, bit for bit and with the same wrap of the multiplier's 48-bit sum, so no
+schedule depends on how they are built. ``make compare-arithmetic`` holds each
+to a copy of its release 1.0 version, cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - result
+     - operands
+     - registers
+   * - ``pipelined_multiplier``, parameters ``ROUND`` and ``SHIFT``
+     - (operand x gain + ``ROUND`` + addend x :math:`2^{SHIFT}`) >> ``SHIFT``, 48 - ``SHIFT`` bits
+     - operand (32 bits) and gain (16 bits) in the first cycle, addend (32 bits) in the second
+     - sum and carry after the first cycle, the product after the second
+   * - ``lane_multiplier``
+     - (diff x coef + 32) >> 6, 32 bits
+     - diff and coef (16 bits each) in the first cycle
+     - sum and carry after the first cycle, then the term in the bank group
+   * - ``prefix_adder``, parameters ``WIDTH`` and ``BRENT_KUNG``
+     - a + b + carry_in, ``WIDTH`` bits
+     - a, b and carry_in
+     - none
+
+In the first cycle of ``pipelined_multiplier`` the gain is radix-4 Booth
+encoded into eight rows of the operand, each with its sign bit inverted. A
+ninth, constant row carries ``ROUND``, the correction for the inverted sign
+bits and the one that completes the last negated row, since every other row's
+one goes into a free bit of the next. Four carry-save levels reduce the nine
+rows to a sum and a carry of 48 bits, which are registered. In the second cycle
+one carry-save level merges the addend, shifted by ``SHIFT``, and a single
+48-bit Kogge-Stone prefix adder gives the product. The compensator planes use
+``ROUND`` 4096 and ``SHIFT`` 13 and select the addend from the history word or
+the second state word, which change in the second cycle, so the addend cannot
+move into the first. The projection uses 0 and 0 with a zero addend.
+
+``lane_multiplier`` has the same Booth tree over the coefficient. It registers
+the sum and carry above bit 6 together with the carry out of the six dropped
+bits, and a 26-bit Kogge-Stone prefix adder after the registers gives the
+term.
+
+``prefix_adder`` writes its carry tree out, because synthesis otherwise maps a
+ripple chain that misses 7.0 ns. The tree is Kogge-Stone unless
+``BRENT_KUNG`` is set, which gives about twice the levels and far fewer cells.
+The four 37-bit state adders of each compensator plane use Brent-Kung, since
+each stands alone between registers.
+
+Each unit was also synthesized alone with the flow's settings and timed at the
+slow corner with ideal clocks and no wires. The multiplier's first and second
+cycles take 2.918 and 2.385 ns (3.334 and 3.130 ns at release 1.0), the lane
+multiplier's 2.710 and 2.245 ns (2.999 and 2.418 ns), and a 37-bit
+Brent-Kung adder 2.780 ns against 2.422 ns as Kogge-Stone, all well inside
+the 7.0 ns placement target.
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
@@ -413,7 +474,8 @@ Memories
 All nine memories are single-port IHP SG13G2 macros behind a wrapper. The
 wrapper holds a register on every input pin and a capture register on the read
 data, so read data is valid three cycles after the request. None of these
-registers has an asynchronous reset. The memory and write enables clear
+registers has an asynchronous reset, and each group is clocked through a gate
+of the wrapper (see Clock gating). The memory and write enables clear
 synchronously in reset, so that a reset never moves a memory input inside its
 hold window. A_DLY is tied to 1 and the BIST inputs are held inactive.
 
@@ -534,17 +596,280 @@ The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
 ``capture`` (``test_mode`` 1, ``scan_en`` 0), times the capture cycle, in
 which one ``clk_scan`` pulse clocks both trees and the FIFO crossings become
 paths of one clock. In test mode two clock multiplexers at the west edge give
-both domains ``clk_scan``, and both trees are built below them. Every clock gate
-has its test enable on ``scan_en``.
+both domains ``clk_scan``, and both trees are built below them.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group that holds its value in most cycles is clocked through a
+``clock_gate`` (sg13g2_slgcp_1) whose enable is the condition under which the
+group loads. Registers that load in every cycle stay on the free-running
+clock, and no gate is used for fewer than eight flip-flops. Every gate takes
+its test enable from ``scan_en``, so every flip-flop is clocked in shift mode.
+A gate over registers with an asynchronous reset is also open in reset, through
+a registered enable that resets to 1 or an OR with the inverted reset, since a
+gated register could otherwise miss its reset in simulation.
+
+In the freeze synthesis (``make synth``) 143 gates clock 8,864 of the 9,325
+flip-flops. The 461 on the free clocks are 408 in ``clk_core``, mostly the
+sequencers and run control of the compensator, projection and matrix engine,
+the FIFO pointers and the synchronizers, and the 53 of the slow domain. The
+gates are listed below. Duty is the share of ``clk_core`` edges with the
+enable high over the 129,566 cycles of the testbench's workload run, counted
+in a simulation that is not one of the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - flip-flops
+     - enable
+     - enable path
+     - duty
+   * - ``ingress``
+     - ``u_input_gate``
+     - 52
+     - ``ingress_ready``, or reset
+     - registered
+     - 9.09%
+   * - ``ingress``
+     - ``u_held_gate``
+     - 113
+     - a beat held, or reset
+     - registered
+     - 9.09%
+   * - ``ingress``
+     - ``u_response_gate``
+     - 31
+     - a read pending, or reset
+     - registered
+     - 0.04%
+   * - ``reference``
+     - ``u_diff_gate``
+     - 32
+     - a beat in the difference stage, or reset
+     - registered
+     - not counted
+   * - ``reference``
+     - ``u_response_gate``
+     - 17
+     - a configuration access in its second or third stage
+     - registered
+     - not counted
+   * - ``matrix_engine``
+     - ``u_broadcast_gate``
+     - 80
+     - a beat or a configuration access, and the cycle after either
+     - registered
+     - 15.6%
+   * - ``matrix_engine``
+     - ``u_access_gate``
+     - 27
+     - ``cfg_write`` or ``cfg_read``, or reset
+     - combinational, 1 level
+     - 6.49%
+   * - ``matrix_engine``
+     - ``u_diff_gate``
+     - 32
+     - ``diff_valid``, or reset
+     - registered
+     - 2.62%
+   * - ``matrix_engine``
+     - ``u_gather_gate``
+     - 64
+     - a gather pending, or reset
+     - registered
+     - 1.07%
+   * - ``matrix_engine``
+     - ``u_return_gate``
+     - 51
+     - read data returning from a group
+     - registered
+     - 0.03%
+   * - ``bank_group``, each of 4
+     - ``u_pipe_gate``
+     - 138 in a lower group, 65 in an upper
+     - ``engine_busy`` a cycle late, or reset
+     - registered
+     - 83.2%
+   * - ``bank_group``, each of 4
+     - ``g_add[0].u_base_gate``
+     - 32
+     - a product valid, or reset
+     - registered
+     - 41.5%
+   * - ``bank_group``, each of 4
+     - ``u_enable_gate``
+     - 16
+     - an accumulator write in the next cycle
+     - registered
+     - 44.1%
+   * - ``bank_group``, each of 4
+     - ``g_accumulator[0]`` to ``[15]``, ``u_gate``
+     - 32 each
+     - the accumulator's write enable
+     - registered
+     - 2.59%
+   * - ``bank_group``, each of 4
+     - ``u_gather_gate``
+     - 32
+     - a gather, or reset
+     - registered
+     - 1.07%
+   * - ``bank_group``, each of 4
+     - ``u_read_gate``
+     - 23
+     - a configuration read in flight
+     - registered
+     - 0.03%
+   * - ``bank_group``, each lower group
+     - ``g_multiply.u_diff_gate``
+     - 16
+     - new differences, or reset
+     - registered
+     - 2.62%
+   * - ``compensator``
+     - ``u_control_gate``
+     - 307
+     - ``control_open``, see below
+     - registered
+     - 7.14%
+   * - ``compensator``
+     - ``u_request_gate``
+     - 30
+     - ``cfg_write`` or ``cfg_read``, or reset
+     - combinational, 1 level
+     - 6.49%
+   * - ``compensator``, each plane
+     - ``u_stage_gate``
+     - 68
+     - a pass or a configuration access staged for the plane
+     - registered
+     - 4.70%
+   * - ``compensator``, each plane
+     - ``u_return_gate``
+     - 64
+     - a history word returning
+     - registered
+     - 3.26%
+   * - ``compensator_plane``, each of 2
+     - ``u_clock_gate``
+     - 831
+     - ``pass_busy``
+     - registered
+     - 4.70%
+   * - ``projection``
+     - ``u_clock_gate``
+     - 608
+     - a projection running
+     - registered
+     - 2.49%
+   * - ``projection``
+     - ``u_response_gate``
+     - 17
+     - a configuration access in its second or third stage
+     - registered
+     - not counted
+   * - ``fast_egress``
+     - ``u_queue_gate``
+     - 255
+     - a head word, ``setpoint_valid`` or ``resp_valid``, or reset
+     - combinational, 1 to 2 levels
+     - 3.15%
+   * - ``control``
+     - ``u_gain_gate``
+     - 226
+     - a register write, decoded a cycle earlier, or reset
+     - registered
+     - 0.04%
+   * - ``control``
+     - ``g_count[0]`` to ``[5]``, ``u_count_gate``
+     - 16 each
+     - the counter's event pulse, or reset
+     - registered
+     - at most 0.06%
+   * - ``control``
+     - ``u_response_gate``
+     - 17
+     - ``cfg_read`` or ``cfg_rvalid``, or reset
+     - combinational, 1 level
+     - 0.04%
+   * - ``async_fifo``
+     - ``u_storage_gate``
+     - 248
+     - a write pending
+     - registered
+     - 0.07%
+
+Each memory wrapper has three gates of its own. The pin registers (enable,
+write, read and address) load in reset, in the cycle of each access and in the
+cycle after it, when the registered memory enable is still high. That last
+load takes the synchronous clear of the memory enable to the macro. Behind a
+gate that stayed closed after an access, the macro would repeat that access in
+every cycle. The data and mask registers load only on a write, since the macro
+samples them only then. The read capture loads only in the cycle in which a
+read's data arrives (``read_arrived``, the read pin delayed by one cycle),
+since the macro holds its output between reads. The macro's own clock pin ``A_CLK`` stays on the wrapper's free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - pin registers
+     - data and mask
+     - read capture
+   * - coef0 to coef3
+     - 12 flip-flops, combinational (1 to 2 levels and the fetch decode), 22.8%
+     - 128, registered (``cfg_write``), 0.99%
+     - 64, registered, 10.4%
+   * - hist_x, hist_y
+     - 11, combinational (1 level), 5.66%
+     - 128, registered (the staged write), 2.07%
+     - 64, registered, 3.26%
+   * - proj_x, proj_y
+     - 12, combinational, not counted
+     - 128, combinational, not counted
+     - 64, registered, not counted
+   * - golden
+     - 11, combinational (behind ``beat_valid``), not counted
+     - 64, combinational (about 3 levels), not counted
+     - 32, registered, not counted
+
+The compensator's control registers (port schedule, read pending, cleared
+flags and counters) run during a pass and whenever a history request from the
+projection or the configuration port is in flight, including its return
+cycles. Their enable ``control_open`` is registered from the pass start, the
+pass, a configuration history access and the pending configuration and
+window-sum reads, and resets to 1. The first two stages of a window-sum read
+stay on the free clock, since a grant is known only in its own cycle. Gated
+outside the pass alone, the control would leave the projection's window-sum
+reads and the configuration history reads unanswered.
+
+A gate's clock pin is reached earlier than the registers below it, by the
+insertion delay of its subtree, so its enable has that much less than a
+period. Each enable therefore comes from a register beside the gate, with no
+logic between them but the OR of the reset. Where the load condition is known
+only in its own cycle, as for the memory pins, the configuration requests and
+the egress queue, the enable stays combinational and shallow, and its budget
+is 7.0 ns less the insertion below the gate. Setup at every gate's enable is checked at 8.0 ns with the
+propagated clocks of the built tree (``make gate-enables``).
+
+Gains and ``CONTROL`` are written from a registered decode, one cycle after
+the ``cfg_write`` pulse, while the ingress still holds the address and data.
+The next access comes two cycles after a write at the earliest, so nothing
+changes at the ports.
 
 Clock trees
 ~~~~~~~~~~~
 
 Each tree is built below its multiplexer with at most eight loads on any
-buffer, the fanout limit of the cell library. A memory's clock pin joins the
-tree two levels above the flip-flops that capture its reads, so the memory is
-clocked ahead of its capture. The slow tree has about 50 registers against
-about 9,300 in the core tree and would arrive about 2 ns earlier. Delay cells
+buffer, the fanout limit of the cell library. Every clock gate is the root of
+a subtree of its own. A memory's clock pin joins the ``clk_core`` tree at least
+two levels above the leaf that clocks its read captures, and higher while that
+net lies below a clock gate, so the memory is clocked ahead of its capture and
+never below a gate. The slow tree has about 50 registers against about 9,300
+in the core tree and would arrive about 2 ns earlier. Delay cells
 at its root bring its mean insertion delay close to the mean arrival at the
 FIFO's core-side registers, so that in test mode ``clk_scan`` reaches both
 domains together. The trees still meet only on average, so the first stage of
@@ -614,11 +939,15 @@ Floorplan
 
 The outline is 3.5 times as long as tall, between the BPM aggregator to the
 north and the corrector link block to the south, with a core margin of 20 um.
-The trial die was 3,500 x 1,000 um. At RTL freeze the outline was recomputed
-so that standard cells and macros fill 52% of the core on the placed database
-(scan flip-flops in, before the clock tree), which gave 4,109 x 1,174 um. The
-routed figure is higher by the tree and the repairs, and both are recorded
-with the freeze run.
+The trial die was 3,500 x 1,000 um, and release 1.0 was built on
+4,109 x 1,174 um. At the release 1.1 RTL freeze the outline was recomputed so
+that standard cells and macros fill 52% of the core on the placed database
+(scan flip-flops in, before the clock tree). A placement of the 1.1 RTL on the
+1.0 outline gave 2,243,959 um2 of cells and macros, 48.8% of its core, and the
+recompute gave 3,980 x 1,137 um, a die of 4,525,260 um2 against 4,823,966 um2.
+Placed on it, 1,106,985 um2 of cells and 1,136,464 um2 of macros fill 52.1% of
+the core of 4,303,960 um2, and no endpoint misses the 7.0 ns target. The
+routed figures are given in the release 1.1 run record.
 
 The six 512-word macros take most of the length, in two rows that leave one
 logic band along the middle.
@@ -639,9 +968,9 @@ logic band along the middle.
      - golden, at least 80 um below the north row
      - MX, pins facing north
 
-Each row is 4 x 784.48 = 3,138 um of memories against a core of 4,068 um, so
-both channels are 930 um wide. The band between the rows is
-1,130 - 2 x 191.34 = 747 um tall under the 512-word macros.
+Each row is 4 x 784.48 = 3,138 um of memories against a core of 3,940 um, so
+both channels are 801.92 um wide. The band between the rows is
+1,092 - 2 x 191.34 = 710 um tall under the 512-word macros.
 
 The macros' pins lie along their 784 um edges, so each bank group's capture
 register and lanes sit in the band under their bank. Ingress and reference
@@ -649,11 +978,17 @@ logic sit at the mouth of the ingress channel, the compensator at the centre
 above hist_y and the egress channel, and the projection engine above the
 projection memories. The ``clk_slow`` logic and the FIFO read side sit at the
 east edge. The clock multiplexers are fixed at the west edge beside the clock
-pins. The
-broadcast, the gather and each coefficient word run the long way and are
-registered at least once per bank. Pins are placed by script on their sides, in
-the order of their bus bits: ingress on the north edge, fast egress on the
-south, slow egress on the east, and clocks, resets and scan on the west.
+pins. The broadcast, the gather and each coefficient word run the long way and
+are registered at least once per bank.
+
+Pins keep the positions committed in ``doc/pin_order``, which the neighbouring
+blocks are built against: ingress on the north edge over the ingress channel,
+fast egress on the south edge over the egress channel, slow egress on the
+east, and clocks, resets and scan on the west, each side in the order of its
+bus bits. A committed position that no longer lies over its channel or on its
+edge stops the floorplan, since moving a pin changes the interface, and a pin
+that has to move is recorded in the integration notes. On the 1.1 outline
+every pin keeps its release 1.0 position.
 
 The power grid has Metal1 rails, horizontal Metal5 straps over logic and
 macros that cross the macros' Metal4 supply pins, and vertical TopMetal1 straps

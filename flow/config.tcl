@@ -103,6 +103,12 @@ set cts_root_buffer sg13g2_buf_8
 set cts_tree_buffer sg13g2_buf_8
 set cts_leaf_buffer sg13g2_buf_4
 set cts_hold_margin 0.05
+# trim of the tree's spread, to 0.62 ns at the slow corner on estimated wires
+set clock_trim_slew 0.3
+set clock_trim_driver sg13g2_buf_16
+set clock_trim_window 0.62
+set clock_trim_rounds 2
+set clock_trim_cell sg13g2_buf_2
 set cts_memory_levels 2
 set slow_clock_mux u_slow_clock_mux.u_cell
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}

@@ -85,6 +85,65 @@ foreach inst $memories {
 }
 
 set_propagated_clock [all_clocks]
+
+# The small gated subtrees come out late and the registers that share a net
+# with the gates' clock pins early, which spread clk_core by 0.89 ns against
+# its 0.8 ns target. Drivers whose loads see a slow edge are upsized, then
+# the earliest registers are moved behind a buffer of their own, one net at a
+# time.
+proc register_arrivals {} {
+  set rows {}
+  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match */A_CLK $name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend rows [list $arrival $name] }
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+estimate_parasitics -placement
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts_tree_buffer} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max_rise]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  if {$worst > $clock_trim_slew} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $clock_trim_driver]
+    incr upsized
+  }
+}
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+puts [format "clock trim: %d drivers upsized, clk_core registers %.3f to %.3f ns" $upsized \
+  [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+
+for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+  set low [expr {[lindex $arrivals end 0] - $clock_trim_window}]
+  set groups {}
+  foreach row $arrivals {
+    lassign $row arrival name
+    if {$arrival >= $low} break
+    dict lappend groups [[sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]] getName] $name
+  }
+  dict for {net_name pins} $groups {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    set location [lmap value [[$driver getInst] getLocation] { ord::dbu_to_microns $value }]
+    insert_buffer -buffer_cell $clock_trim_cell -net $net_name -load_pins [get_pins $pins] -location $location \
+      -buffer_name clock_trim -net_name clock_trim
+  }
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  puts [format "clock trim round %d: %d nets, clk_core registers %.3f to %.3f ns" $round [dict size $groups] \
+    [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+}
+
 detailed_placement
 check_placement -verbose
 
