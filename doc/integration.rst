@@ -16,7 +16,7 @@ Outline
    * - item
      - value
    * - die
-     - 4,109 x 1,174 um, origin at the lower left corner
+     - 3,980 x 1,137 um, origin at the lower left corner (4,109 x 1,174 um at release 1.0)
    * - core
      - 20 um margin, which the rows round to 20.16 um at the west and 22.68 um at the south
    * - signal layers
@@ -30,8 +30,10 @@ Pins
 ----
 
 Each pin is a 0.2 x 1.0 um rectangle that touches the die edge. The pins of a
-side are centred on the channel or band behind them and follow their bus bits
-from west to east and from south to north.
+side follow their bus bits from west to east and from south to north. They
+were centred on the channel or band behind them at release 1.0, and every pin
+has kept that position along its edge on the narrower outline of release 1.1,
+so the neighbours' hand-off is unchanged. No pin has moved.
 
 .. list-table::
    :header-rows: 1
@@ -40,19 +42,19 @@ from west to east and from south to north.
      - layer
      - pitch
      - order
-   * - north, centred on the ingress channel between coef1 and coef2
+   * - north, over the ingress channel between coef1 and coef2
      - Metal2
      - 1.92 um
      - ``ingress_data[0]`` to ``[63]``, ``ingress_valid``, ``ingress_ready``
-   * - south, centred on the egress channel between hist_y and proj_x
+   * - south, over the egress channel between hist_y and proj_x
      - Metal2
      - 1.92 um
      - ``fast_data[0]`` to ``[31]``, ``fast_valid``, ``fast_ready``
-   * - east, centred on the band between the memory rows
+   * - east, on the band between the memory rows
      - Metal3
      - 2.10 um
      - ``slow_data[0]`` to ``[31]``, ``slow_valid``, ``slow_ready``
-   * - west, centred on the band
+   * - west, on the band
      - Metal3
      - 2.10 um
      - ``clk_core``, ``clk_slow``, ``clk_scan``, ``rst_core_n``, ``rst_slow_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
