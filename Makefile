@@ -576,4 +576,4 @@ $(picture_files) &: $(BUILD)/final.odb scripts/layout_picture.py $(common)
 update-pictures: $(picture_files)
 	@mkdir -p runs/images
 	cp $(BUILD)/pictures/fofb_routed.png doc/images/fofb_routed.png
-	cp $(BUILD)/pictures/closure_density.png runs/images/closure_density.png
+	cp $(BUILD)/pictures/closure_density.png runs/images/release-1.1-density.png

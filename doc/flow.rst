@@ -303,15 +303,23 @@ gates' clock pins were early. The tree stage therefore trims the spread once
 the memories are tapped. A tree buffer whose loads see an edge slower than
 0.3 ns is replaced by sg13g2_buf_16, and then, in two rounds, the registers
 that arrive more than 0.62 ns before the latest are moved behind an
-sg13g2_buf_2 of their own, one net at a time (``insert_buffer -load_pins``).
+sg13g2_buf_2 of their own, one net at a time (``insert_buffer -load_pins``),
+placed at the centre of those registers. The buffers and their nets are named
+apart (``clock_trim_buffer``, ``clock_trim_net``), since a netlist keeps cells
+and wires in one namespace and a first run that gave both the same prefix
+wrote a netlist that sign-off's synthesis could not read.
 The figures of the trimmed tree are in the release 1.1 run record.
 
 Both multiplexers are fixed at the west edge beside the clock pins by the
 floorplan, so ``clk_scan`` reaches them together and each tree starts there.
 Delay cells are then added at the root of the slow tree, below its
 multiplexer, until its mean insertion delay at the slow corner is as close as
-they can bring it to the mean of the FIFO's core-side registers, which
-exchange data with the slow domain. The cells are tried largest first
+they can bring it to the mean of all ``clk_core`` registers. The test modes'
+port budgets count from that mean. At release 1.0 the slow tree was brought to
+the FIFO's core-side registers instead, which exchange data with it. With the
+gated subtrees of 1.1 those registers arrive about 0.6 ns before the mean, and
+a tree balanced to them left ``slow_data`` 0.1 ns short of output hold in
+shift and capture at sign-off. The cells are tried largest first
 (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1, sg13g2_buf_1), and a cell that
 would widen the gap is taken out again. The constraints are read again with the
 clocks propagated, and setup and then hold are repaired, hold with ``scan_en``

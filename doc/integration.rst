@@ -74,9 +74,8 @@ Clocks
 ``clk_core`` (8.333 ns, 8.0 ns in the second stepping), ``clk_slow`` (25 ns)
 and ``clk_scan`` (40 ns) enter on the west side. Two multiplexers beside the
 pins select ``clk_scan`` for both domains while ``test_mode`` is 1, and both
-trees are built below them. The slow tree is delayed to the arrival at the
-FIFO's core-side registers, so its insertion delay is close to the core
-tree's.
+trees are built below them. The slow tree is delayed to the mean arrival over the
+core registers, so its insertion delay is close to the core tree's.
 
 .. list-table::
    :header-rows: 1

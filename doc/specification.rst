@@ -870,9 +870,9 @@ two levels above the leaf that clocks its read captures, and higher while that
 net lies below a clock gate, so the memory is clocked ahead of its capture and
 never below a gate. The slow tree has about 50 registers against about 9,300
 in the core tree and would arrive about 2 ns earlier. Delay cells
-at its root bring its mean insertion delay close to the mean arrival at the
-FIFO's core-side registers, so that in test mode ``clk_scan`` reaches both
-domains together. The trees still meet only on average, so the first stage of
+at its root bring its mean insertion delay close to the mean arrival over the
+core registers, from which the test modes' port budgets count, so that in test
+mode ``clk_scan`` reaches both domains together. The trees still meet only on average, so the first stage of
 each crossing synchronizer takes its input through a delay cell, and the FIFO
 crossings and slow ports then hold in the capture cycle as paths of one
 clock.

@@ -112,7 +112,7 @@ set clock_trim_cell sg13g2_buf_2
 set cts_memory_levels 2
 set slow_clock_mux u_slow_clock_mux.u_cell
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-set clock_balance_target u_async_fifo.*
+set clock_balance_target *
 set test_hold_margin 0.1
 set crossing_synchronizers {u_async_fifo.*_to_*.stage1* u_async_fifo.*_peer_stopped.stage1*}
 set crossing_synchronizer_count 10
@@ -145,7 +145,8 @@ set antenna_rounds 3
 # repaired with 20% in hand.
 set postroute_slew_margin 20
 set postroute_cap_margin 20
-set postroute_hold_margin 0.0
+# Sign-off read one scan path 0.01 ns short of hold where the flow saw it met.
+set postroute_hold_margin 0.03
 
 # The chip's TopMetal2 straps, as the integration notes give them, from the
 # block's lower edge.

@@ -132,11 +132,18 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
     if {$arrival >= $low} break
     dict lappend groups [[sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]] getName] $name
   }
+  # each buffer sits at the centre of its registers, and its instance and
+  # net names differ, since a netlist keeps cells and wires in one namespace
   dict for {net_name pins} $groups {
-    set driver [[$block findNet $net_name] getFirstOutput]
-    set location [lmap value [[$driver getInst] getLocation] { ord::dbu_to_microns $value }]
-    insert_buffer -buffer_cell $clock_trim_cell -net $net_name -load_pins [get_pins $pins] -location $location \
-      -buffer_name clock_trim -net_name clock_trim
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] pin_x pin_y
+      set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
+      set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $clock_trim_cell -net $net_name -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name clock_trim_buffer -net_name clock_trim_net
   }
   estimate_parasitics -placement
   set arrivals [register_arrivals]
@@ -149,8 +156,11 @@ check_placement -verbose
 
 # In the test modes clk_scan drives both trees, and the slow tree is far
 # smaller than the core tree. Delay cells at its root bring its mean insertion
-# delay to that of the FIFO's core-side registers, which exchange data with
-# it, so that the crossings and the slow ports hold in shift and capture. Both
+# delay to that of the core registers, since the test modes' port budgets count
+# from the mean arrival over all registers. With the gated subtrees the FIFO's
+# core-side registers arrive 0.6 ns before that mean, and a slow tree balanced
+# to them left slow_data 0.1 ns short of output hold in shift and capture. The
+# crossings get delay cells of their own in the test hold stage. Both
 # clocks start at their ports in func, so their arrivals compare directly.
 # Cells are added largest first, each kept only while it brings the two
 # closer.
@@ -181,7 +191,7 @@ foreach cell $clock_delay_cells {
   while {$gap > 0} {
     # the new cell drives the root net, which keeps the tree
     insert_buffer -buffer_cell $cell -net [$slow_root getName] -location $location \
-      -buffer_name slow_clock_delay -net_name slow_clock_delay
+      -buffer_name slow_clock_delay -net_name slow_clock_delay_net
     set next [balance_gap]
     if {abs($next) < abs($gap)} {
       set gap $next
@@ -200,7 +210,7 @@ foreach cell $clock_delay_cells {
     break
   }
 }
-puts [format "slow tree: %d delay cells, mean insertion %.3f ns from the FIFO's core-side registers" $count $gap]
+puts [format "slow tree: %d delay cells, mean insertion %.3f ns from the core registers" $count $gap]
 detailed_placement
 check_placement -verbose
 

@@ -81,7 +81,11 @@ global_route -start_incremental
 # mends what misses the period, so that a met design is left as routed.
 repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_cap_margin
 repair_timing -setup -skip_buffer_removal -repair_tns 100
+
+# Shift paths (Q to SCD) are timed with scan_en free, as in the tree stage.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -skip_buffer_removal -hold_margin $postroute_hold_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # added and resized cells
 set added {}
