@@ -144,6 +144,16 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
      - 0 (sign-off drc)
      - 2,491,356
      - `Release 1.0`_
+   * - release 1.1, second route (both levels)
+     - 2
+     - GDS, partial sign-off
+     - +0.131 (sign-off); -0.583 at 8.0 ns, recovery -0.800
+     - 0 at 8.333 ns
+     - -0.035 (``slow_data`` output, shift and capture, fast)
+     - 0
+     - not run
+     - 2,356,307
+     - `Release 1.1, first route`_
 
 .. include:: trial-synthesis.rst
 
@@ -160,3 +170,5 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
 .. include:: mutants.rst
 
 .. include:: release-1.0.rst
+
+.. include:: release-1.1.rst

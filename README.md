@@ -15,15 +15,21 @@ The block is one flat level, `fofb`, in IHP SG13G2, with nine single-port SRAMs
 in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 120 MHz and the second closed at 125 MHz by a timing ECO on the routed base.
 
-![routed layout on the frozen outline](doc/images/fofb_routed.png)
+![routed layout of release 1.1, second route](doc/images/fofb_routed.png)
 
 The picture is drawn by `make pictures` from the routed base's DEF and copied
-here by `make update-pictures`. It shows the standard cells, the signal wiring
+here by `make update-pictures`. It is the second route of release 1.1 on its
+3,980 x 1,137 um outline, which is not yet signed off. It shows the standard cells, the signal wiring
 on Metal2 to Metal5, the nine memories by role and the signal pins, without
 the Metal5 and TopMetal1 supply straps.
 
-The RTL is frozen, and the block is built on the frozen 4,109 x 1,174 um
-outline. Release 1.0 is commit 84970f6: from a clean checkout of it,
+Release 1.1, in progress, recovers area and power with the function, ports,
+pin positions, memories, constraints and targets of release 1.0 kept. Its RTL
+is frozen at commit cec42ed and its outline is 3,980 x 1,137 um. Its first
+routes meet the power, cell and area aims, but neither level is signed off
+yet (section Release 1.1). The signed-off release is 1.0, and the targets
+table below gives its figures. Release 1.0 is commit 84970f6, built on a
+4,109 x 1,174 um outline: from a clean checkout of it,
 `make signoff` rebuilt both levels from the RTL to GDS, passed every own
 check with its failing case, and gave SIGNOFF PASS in whole runs of the
 120 MHz base (`signoff/fofb.toml`) and the 125 MHz ECO
@@ -53,6 +59,51 @@ layout byte for byte, and its figures equal the closure route's.
 | slew, capacitance, fanout | Liberty's and the constraints' | none over; worst load 285.8 fF of 300 | release 1.0 |
 | DRC and LVS | clean | clean (kit's deck; macros as black boxes) | release 1.0 |
 | TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | release 1.0 |
+
+## Release 1.1
+
+Release 1.1 rebuilds the multipliers as single Booth trees (the lane
+multiplier too, and the compensator's 37-bit adders as Brent-Kung trees), and
+gates the clocks of every register group that holds its value for most of a
+frame (143 gates). The bench and the model are locked, and the locked bench
+passes on the new RTL. Each rebuilt arithmetic unit matches its 1.0 copy cycle
+by cycle (`make compare-arithmetic`). The run record Release 1.1, first route
+in `runs/` has the details, and `runs/release-1.1-before.txt` and
+`runs/release-1.1-after.txt` the tables of both releases.
+
+| figure | release 1.0 | release 1.1, second route |
+|---|---|---|
+| power at 120 MHz, sign-off on the workload (aim 43 mW) | 53.7 mW | 24.8 mW |
+| logic cells, flat synthesis (aim 56,000) | 66,892 | 53,171 |
+| flip-flops, clock gates | 9,299, 67 | 9,325, 143 |
+| die (aim below 4,823,966 um2) | 4,109 x 1,174 um | 3,980 x 1,137 um, 4,525,260 um2 |
+| utilization placed, routed | 51.7%, 54.2% | 52.1%, 54.7% |
+| setup at 8.333 ns, sign-off | +0.987 ns | +0.131 ns |
+| setup at 8.0 ns, sign-off | +0.654 ns | -0.583 ns, recovery -0.800 ns |
+| IR drop | 0.127% | 0.055% |
+| loop | 149 cycles | 149 cycles |
+
+Closed: the lock of the bench and model (`signoff lock` passes, open items in
+`tb/pending`); the before tables of 1.0; the new RTL with its module
+comparisons, bench, coverage and mutants; the recomputed outline with every
+pin at its committed position; memory clocks above every clock gate
+(`make check-memory-clocks`, with failing cases); setup at every gate enable
+at 8.0 ns after the tree (`make gate-enables`); the tree trim that brings the
+spread within 0.8 ns; the aims for power, cells and die area.
+
+Still open, and why 1.1 is not signed off:
+
+- the reset synchronizer reaches the flip-flops' resets and the gate enables'
+  reset terms through a deep tree of the smallest buffers, which misses
+  recovery (-0.80 ns) and a gate enable (-0.58 ns) at 8.0 ns in sign-off;
+- `slow_data` misses output hold in shift and capture by up to 0.035 ns at the
+  fast corner;
+- one load of 308.5 fF against 300, and nine clock pins with 250 ps of slew
+  against 150 at the typical corner;
+- no whole sign-off run, release run or uninterrupted `make signoff` has been
+  made on 1.1, so runs/signoff.csv still holds release 1.0's figures;
+- mutants: 26 of 30 and 19 of 20 (bars 85% and 70%), with survivors 13, 14,
+  23, 33 and 108 in `tb/pending`.
 
 ## Release 1.0
 
@@ -93,8 +144,13 @@ not committed; the integration notes describe them.
 
 ## RTL freeze
 
-The RTL is frozen at commit fbb0dda, which keeps one pin-register set for each
-memory. Any later RTL change needs a reason from a report, a review or a
+The RTL of release 1.1 is frozen at commit cec42ed, which adds the clock
+gating to the rebuilt arithmetic of commit 512f287. Its outline, recomputed as
+at 1.0 for 52% of the core placed at 3.5:1, is 3,980 x 1,137 um, filled 52.1%
+on the placed database (`make check-floorplan`).
+
+The RTL of release 1.0 was frozen at commit fbb0dda, which keeps one
+pin-register set for each memory. Any later RTL change needs a reason from a report, a review or a
 failing test. The outline recomputed at the freeze is 4,109 x 1,174 um (core
 4,068.48 x 1,130.22 um); cells and macros fill 51.7% of the core on the placed
 database and 54.2% on the routed one (freeze route).
@@ -126,7 +182,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff` on the lock, the design description, the testbench, coverage
-and mutants; the four-state simulation and its failing case; the flow through
+and mutants; the four-state simulation and its failing case; the comparison of
+the rebuilt multipliers and adder with their release 1.0 copies, cycle by
+cycle, and its failing case on broken copies; the flow through
 placement with the floorplan check and its three failing cases; the timing of
 the three modes and the 7.0 ns target report; and `signoff run --early` on the
 placed database. It takes about 12 minutes on 8 threads.
@@ -135,8 +193,10 @@ placed database. It takes about 12 minutes on 8 threads.
 ECO on its routed database, writes the pin orders and hand-off views of both,
 runs every own check (scan shift through all nine chains, four-state
 simulation, floorplan and utilization on the placed and routed databases,
-clock tree targets, TopMetal2, feed points, the views read back and compared
-between the levels, the ECO's instance count), each with its failing case,
+clock tree targets, memory clocks above every clock gate, setup at every
+gate's enable at 8.0 ns, the arithmetic comparison, TopMetal2, feed points,
+the views read back and compared between the levels, the ECO's instance
+count), each with its failing case,
 and the sign-off command on both levels side by side. It fails if any own
 check fails or if either level's verdict is not SIGNOFF PASS.
 `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` is passed to both
