@@ -201,7 +201,11 @@ Open
   sg13g2_buf_1 nine levels deep, and its own clock leaf is among the latest
   while the gated registers are early. At 8.0 ns this misses recovery by 0.80
   ns and a gate enable by 0.58 ns at sign-off; at 8.333 ns it leaves +0.131 ns.
-  The ECO round's load repair put two more sg13g2_buf_1 on that tree.
+  The ECO round's load repair put two more sg13g2_buf_1 on that tree. The
+  tree has 773 sg13g2_buf_1 between the synchronizer and 4,780 flip-flop
+  resets, at depths of 4 to 14 cells. The flow's own timing reads the same
+  recovery path at +0.52 ns at 8.0 ns on its own extraction, so its repair
+  never saw the miss; the gap to sign-off was not analysed further.
 - ``slow_data`` misses output hold in shift and capture by up to 0.035 ns at
   the fast corner; the slow tree, now balanced to the core mean, still
   arrives early at that corner after routing.
