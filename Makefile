@@ -25,7 +25,7 @@ synth_inputs := design.json $(RTL_FILES) $(common) flow/synth.tcl
 floorplan_inputs := $(BUILD)/synth.v $(common) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl constraints/func.sdc $(wildcard doc/pin_order/*.txt)
 scan_inputs := $(BUILD)/floorplan.odb $(common) flow/open.tcl flow/scan.tcl constraints/func.sdc
 pdn_inputs := $(BUILD)/scan.odb $(common) flow/open.tcl flow/pdn.tcl
-place_inputs := $(BUILD)/pdn.odb $(common) flow/open.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc
+place_inputs := $(BUILD)/pdn.odb $(common) flow/open.tcl flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl constraints/func.sdc
 image_inputs := $(BUILD)/place.odb flow/image.tcl
 
 # A stage's signature holds the hashes of its inputs and is rewritten only
@@ -207,7 +207,7 @@ cts_inputs := $(BUILD)/place.odb $(common) flow/open.tcl flow/cts.tcl constraint
 test_hold_inputs := $(BUILD)/cts.odb $(common) flow/open.tcl flow/test_hold.tcl constraints/capture.sdc
 groute_inputs := $(BUILD)/test_hold.odb $(common) flow/open.tcl flow/groute.tcl constraints/func.sdc
 droute_inputs := $(BUILD)/groute.odb $(common) flow/open.tcl flow/droute.tcl constraints/func.sdc
-postroute_inputs := $(BUILD)/droute.odb $(common) flow/open.tcl flow/postroute.tcl flow/extract.tcl constraints/func.sdc
+postroute_inputs := $(BUILD)/droute.odb $(common) flow/open.tcl flow/postroute.tcl flow/extract.tcl flow/test_hold_ends.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 final_inputs := $(BUILD)/postroute.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb
@@ -487,7 +487,7 @@ ECO_PERIOD := 8.0
 .PHONY: eco check-eco-size test-check-eco-size
 eco: $(ECO_BUILD)/final.odb
 
-eco_inputs := $(BUILD)/final.odb $(common) flow/open.tcl flow/postroute.tcl flow/extract.tcl eco/timing_125.tcl constraints/func.sdc
+eco_inputs := $(BUILD)/final.odb $(common) flow/open.tcl flow/postroute.tcl flow/extract.tcl flow/test_hold_ends.tcl eco/timing_125.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 eco_final_inputs := $(ECO_BUILD)/eco.odb $(common) flow/open.tcl flow/final.tcl constraints/func.sdc
 
 $(ECO_BUILD)/%.inputs: FORCE | $(ECO_BUILD)

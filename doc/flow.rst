@@ -34,9 +34,9 @@ Stages
      - ``pdn.odb``
      - power grid and its connectivity check
    * - ``make place``
-     - ``place.tcl``, ``stitch.tcl``
+     - ``place.tcl``, ``stitch.tcl``, ``reset_tree.tcl``
      - ``global_place.odb``, ``place.odb``
-     - timing-driven global placement, chain stitching, repair, legalisation, setup repair, reports
+     - timing-driven global placement, chain stitching, reset trees, repair, legalisation, setup repair, reports
    * - ``make image``
      - ``image.tcl``
      - ``place.png``
@@ -44,7 +44,7 @@ Stages
    * - ``make cts``
      - ``cts.tcl``
      - ``cts.odb``
-     - clock trees below the multiplexers with buf_4 leaves and a buf_8 tree, each clock gate the root of its subtree, memory clock pins two levels early and above every gate, slow tree delayed to the FIFO's core side, constraints read again with the tree built, setup and hold repair
+     - clock trees below the multiplexers with buf_4 leaves and a buf_8 tree, each clock gate the root of its subtree, memory clock pins at least two levels early, above every gate and no later than 3.8 ns on estimated wires, tree trim, slow-edge clock pins buffered, slow tree delayed to the mean of the core registers, constraints read again with the tree built, setup and hold repair
    * - ``make test-hold``
      - ``test_hold.tcl``
      - ``test_hold.odb``
@@ -60,7 +60,7 @@ Stages
    * - ``make postroute``
      - ``postroute.tcl``
      - ``postroute.odb``
-     - slew, load and hold repair on the extracted wires, the touched nets routed again; the routed database is kept as read when nothing needs repair
+     - slew, load and hold repair on the extracted wires, a delay cell at each output port short of hold in a test mode (``test_hold_ends.tcl``, a session per mode), the touched nets routed again; the routed database is kept as read when nothing needs repair
    * - ``make final``
      - ``final.tcl``
      - ``final.odb``, ``final.gds``
@@ -272,6 +272,35 @@ It passes only if the check rejects the first, and fails the utilization item
 on the second and the pins item on the third. ``make check-floorplan-routed`` runs the same checks on the final
 database.
 
+Reset trees
+-----------
+
+Timing-driven global placement buffers the synchronized core reset like any
+other high-fanout net. On the 1.1 netlist it left the 4,751 loads of that net
+behind 784 buffers, nearly all sg13g2_buf_1, in chains up to fourteen deep,
+some driving close to their 300 fF limit, and the ECO's load repair added two
+more sg13g2_buf_1 to it. In the first sign-off runs of 1.1 recovery at the
+reset pins missed 8.0 ns by 0.80 ns, a clock-gate enable that takes the reset
+as a term missed by 0.58 ns, and one of those buffers drove 308.5 fF.
+``flow/reset_tree.tcl`` therefore rebuilds every net that reaches at least 64
+reset pins, right after chain stitching and before the placement repair. The
+placer's buffers on the net are removed, its loads are split by position into
+groups of at most eight (Liberty's fanout limit) by recursive bisection across
+the longer side, and each group gets a buffer at its centre; the buffers'
+inputs are then grouped the same way, level by level, until the root drives
+eight or fewer. Leaves are sg13g2_buf_4, the next level sg13g2_buf_8 and the
+levels above sg13g2_buf_16. Where an inverter drives the reset pins' root, as
+for the core reset, its input net carries the reset into the clock-gate
+enables and pin enables as well, and its other loads get a tree too, with the
+inverter kept on the net. Names are ``reset_tree_buffer_T_L_N`` and
+``reset_tree_net_T_L_N`` (tree, level, index). On the 1.1 netlist the core
+reset takes 594 + 75 + 10 + 2 buffers over four levels, and its enable branch
+three. Trying the script on the global placement of the previous route, with
+ideal clocks at the slow corner, gave recovery slack of +3.9 ns at 8.333 ns
+where the placer's chains reached the reset pins 6.9 ns after the
+synchronizer's clock (the figures of the routed run are in the release 1.1
+run record).
+
 Clock trees
 -----------
 
@@ -292,8 +321,14 @@ the post-tree database has 144 gates against 143 in the netlist. Each memory
 then joins the tree again two levels above the leaf that clocks most of its
 read captures. The climb goes further while the net already drives eight loads
 or lies below a clock gate, since a tap below a gate would stop the memory's
-clock with it. ``make check-memory-clocks`` holds every memory to the
-``clk_core`` tree above every gate.
+clock with it. Once the clocks are propagated, a memory whose clock still
+arrives later than 3.8 ns at the slow corner on estimated wires climbs one
+level at a time until it does not (``cts_memory_latest``): the golden memory,
+four levels above its capture, otherwise arrived at 3.70 ns in sign-off
+against 3.35 to 3.47 ns for the memories of release 1.0, and estimated
+arrivals after the tree run about 0.4 ns above the routed ones. ``make
+check-memory-clocks`` holds every memory to the ``clk_core`` tree above every
+gate.
 
 With the gates of 1.1 the tree came out with 0.89 ns of spread over the
 ``clk_core`` registers at the slow corner on estimated wires, against a target
@@ -303,8 +338,16 @@ gates' clock pins were early. The tree stage therefore trims the spread once
 the memories are tapped. A tree buffer whose loads see an edge slower than
 0.3 ns is replaced by sg13g2_buf_16, and then, in two rounds, the registers
 that arrive more than 0.62 ns before the latest are moved behind an
-sg13g2_buf_2 of their own, one net at a time (``insert_buffer -load_pins``),
-placed at the centre of those registers. The buffers and their nets are named
+sg13g2_buf_2 of their own (``insert_buffer -load_pins``), placed at the
+centre of those registers. The early registers of one net are first split
+into groups that lie within 60 um of their first member, each with its own
+buffer: with one buffer per net, a buf_2 drove registers up to a millimetre
+apart and nine clock pins read 250 ps of slew at the typical corner against
+the 150 ps limit. After the trim, any register clock pin whose slew on
+estimated wires exceeds 0.18 ns at the slow corner gets an sg13g2_buf_4
+beside it, or one for each close group (``clock_pin_slew``); on the previous
+route's placement that took two registers off a 1.7 mm upper net of the
+tree. The buffers and their nets are named
 apart (``clock_trim_buffer``, ``clock_trim_net``), since a netlist keeps cells
 and wires in one namespace and a first run that gave both the same prefix
 wrote a netlist that sign-off's synthesis could not read.
@@ -333,6 +376,8 @@ bound of one core period in func allows, since the trees meet only on average
 and the fast corner otherwise left them 0.06 ns short after routing. It then
 repairs hold with a margin of 0.1 ns. The paths within one domain are the functional ones, so this stage
 adds buffers only where the two trees meet and where a path was within 0.1 ns.
+The slow output register's hold is judged again after routing (below), since
+the routed trees moved it against the register its port budget counts from.
 
 Routing
 -------
@@ -352,7 +397,22 @@ at repair.
 
 ``make postroute`` repairs slew and load on the extracted wires with a margin
 of 20% each, since the sign-off extraction at the slow corner reads about 12%
-more load than the flow's nominal one. Setup and hold are repaired only where
+more load than the flow's nominal one. Two things of that repair are held
+back. Antenna diodes count toward the fanout limit that the resizer reads,
+though not toward sign-off's (its electrical check says so), and nets that
+the repair creates have no extracted wires in the session, so it sizes their
+drivers for pin loads alone. On the first route with the reset trees it split
+a reset-tree leaf that had reached nine loads with its diode, and the new
+sg13g2_buf_1 drove 445 fF in sign-off against 300, with 2.79 ns of slew at its
+loads; the 308.5 fF load of the route before came the same way. Nets over the
+limit of eight only through diodes are therefore left out of the repair
+(``set_dont_touch`` for its duration), and sg13g2_buf_1 and sg13g2_buf_2 are
+barred from it. ``scan_en`` is freed from its case analysis for this repair,
+as at placement, since the resizer leaves a net under case analysis alone and
+sign-off judges its slew in every mode: the tree builder's clone of one clock
+gate, placed 1.1 mm from the original, took its scan enable from the
+original's sg13g2_buf_1, which gave 2.65 ns of slew in sign-off against
+2.51. Setup and hold are repaired only where
 they miss, so a design that meets timing is left as routed. New and resized
 cells are legalized with every other cell locked in place, and their nets are
 routed again by incremental global and detailed routing, with the antenna
@@ -365,6 +425,24 @@ DRT-1010 on a database read from disk. Every net with such a segment loses its
 wires before the router first reads the database and is routed again with the
 repaired ones. When nothing needs repair, the routed database is kept exactly
 as read.
+
+The test modes' output budgets count from the clock of one register near the
+mean arrival, and the slow tree is balanced to that mean on estimated wires.
+On the second route of 1.1 the routed trees put ``slow_data`` 0.33 ns earlier
+against that register than the test hold stage had seen, and sign-off read
+output hold at -0.035 ns in shift and capture. The post-route stage therefore
+runs ``flow/test_hold_ends.tcl`` on the routed database and its extracted
+wires once for shift and once for capture, each in a session of its own, and
+lists every output port whose hold slack at either corner is below 0.1 ns
+(``postroute_test_hold_margin``). After the functional repair, each listed
+port gets sg13g2_dlygate4sd1_1 cells ahead of its output buffer, as many as
+cover its shortfall, each counted at its least delay in the session (the fast
+corner); the nets are routed again with the other touched ones. With one cell
+a port, the first route with this stage left the ports 0.01 to 0.08 ns short
+of the margin, and the ECO round then added a second cell to 29 of them. A
+line of the list that cannot be read, a cell with no delay, or a port still
+short after six cells stops the stage. On the second route's final database
+the list held 29 ports (every ``slow_data`` bit and ``slow_valid``).
 
 Fill is sg13g2_fill cells only, since
 the decap cells break the kit's M1.b rule. The GDS is streamed by KLayout from

@@ -88,6 +88,14 @@ set place_density 0.60
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : $clk_core_period - $synth_delay_target}]
 set hold_margin 0.03
 
+# reset distribution (flow/reset_tree.tcl): nets with at least this many
+# reset pins get a tree of their own after global placement, eight loads a
+# buffer as Liberty's fanout limit allows, buf_4 at the leaves, buf_8 above,
+# buf_16 from the third level up
+set reset_tree_min_sinks 64
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # clock tree
 # Liberty's fanout limit of 8 binds the clock nets too, leaves included.
 set cts_cluster_size 8
@@ -110,6 +118,11 @@ set clock_trim_window 0.62
 set clock_trim_rounds 2
 set clock_trim_cell sg13g2_buf_2
 set cts_memory_levels 2
+# latest memory clock at the slow corner on estimated wires after the tree
+set cts_memory_latest 3.80
+# register clock pins slower than this at the slow corner on estimated wires
+# get a buffer of their own (150 ps at the typical corner is the limit)
+set clock_pin_slew 0.18
 set slow_clock_mux u_slow_clock_mux.u_cell
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set clock_balance_target *
@@ -147,6 +160,12 @@ set postroute_slew_margin 20
 set postroute_cap_margin 20
 # Sign-off read one scan path 0.01 ns short of hold where the flow saw it met.
 set postroute_hold_margin 0.03
+# Hold in the test modes is repaired at the test hold stage on estimated
+# wires, and the routed trees moved slow_data 0.33 ns against the register
+# that its port budget counts from (-0.035 ns in sign-off). After routing,
+# each output port below this margin in a test mode takes a delay cell.
+set postroute_test_hold_margin 0.1
+set postroute_test_hold_cell sg13g2_dlygate4sd1_1
 
 # The chip's TopMetal2 straps, as the integration notes give them, from the
 # block's lower edge.

@@ -86,6 +86,71 @@ foreach inst $memories {
 
 set_propagated_clock [all_clocks]
 
+# A memory whose tap still clocks it later than $cts_memory_latest at the slow
+# corner on estimated wires climbs further. At that bound the routed memory
+# clocks arrive within the range of release 1.0 (3.35 to 3.47 ns in
+# sign-off); the golden memory, four levels above its capture, came out at
+# 3.70 ns without it.
+proc memory_arrival {inst} {
+  get_property [get_pins -of_objects [get_cells [$inst getName]] -filter lib_pin_name==A_CLK] arrival_max_rise
+}
+estimate_parasitics -placement
+foreach inst $memories {
+  set pin [$inst findITerm A_CLK]
+  set arrival [memory_arrival $inst]
+  set climbed 0
+  while {$arrival > $cts_memory_latest} {
+    set parent [tree_parent [$pin getNet]]
+    if {$parent eq "NULL"} { error "[$inst getName]: clock at $arrival ns with no level left to climb" }
+    $pin disconnect
+    $pin connect $parent
+    incr climbed
+    estimate_parasitics -placement
+    set arrival [memory_arrival $inst]
+  }
+  puts [format "%s clocked from %s at %.3f ns, %d more levels" [$inst getName] [[$pin getNet] getName] $arrival $climbed]
+}
+
+# clock pins grouped by position: each group lies within $diameter um of its
+# first pin, in x and in y
+proc compact_groups {pins diameter} {
+  set rows {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+    lappend rows [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set rows [lsort -real -index 1 [lsort -index 0 $rows]]
+  set groups {}
+  while {[llength $rows]} {
+    lassign [lindex $rows 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach row $rows {
+      lassign $row pin x y
+      if {abs($x - $seed_x) <= $diameter && abs($y - $seed_y) <= $diameter} {
+        lappend group [list $pin $x $y]
+      } else {
+        lappend rest $row
+      }
+    }
+    lappend groups $group
+    set rows $rest
+  }
+  return $groups
+}
+
+# one buffer ahead of a group of clock pins, at their centre
+proc buffer_group {net_name group cell} {
+  set x 0.0
+  set y 0.0
+  foreach row $group {
+    set x [expr {$x + [lindex $row 1] / [llength $group]}]
+    set y [expr {$y + [lindex $row 2] / [llength $group]}]
+  }
+  insert_buffer -buffer_cell $cell -net $net_name -load_pins [get_pins [lmap row $group { lindex $row 0 }]] \
+    -location [list $x $y] -buffer_name clock_trim_buffer -net_name clock_trim_net
+}
+
 # The small gated subtrees come out late and the registers that share a net
 # with the gates' clock pins early, which spread clk_core by 0.89 ns against
 # its 0.8 ns target. Drivers whose loads see a slow edge are upsized, then
@@ -132,24 +197,48 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
     if {$arrival >= $low} break
     dict lappend groups [[sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]] getName] $name
   }
-  # each buffer sits at the centre of its registers, and its instance and
-  # net names differ, since a netlist keeps cells and wires in one namespace
+  # Each buffer sits at the centre of registers that lie close together: a
+  # net's early registers can be far apart, and one buf_2 for all of them gave
+  # 250 ps of clock slew at the typical corner against 150. Instance and net
+  # names differ, since a netlist keeps cells and wires in one namespace.
+  set buffers 0
   dict for {net_name pins} $groups {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] pin_x pin_y
-      set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
-      set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+    foreach group [compact_groups $pins $cts_cluster_diameter] {
+      buffer_group $net_name $group $clock_trim_cell
+      incr buffers
     }
-    insert_buffer -buffer_cell $clock_trim_cell -net $net_name -load_pins [get_pins $pins] -location [list $x $y] \
-      -buffer_name clock_trim_buffer -net_name clock_trim_net
   }
   estimate_parasitics -placement
   set arrivals [register_arrivals]
-  puts [format "clock trim round %d: %d nets, clk_core registers %.3f to %.3f ns" $round [dict size $groups] \
+  puts [format "clock trim round %d: %d nets, %d buffers, clk_core registers %.3f to %.3f ns" $round [dict size $groups] $buffers \
     [lindex $arrivals 0 0] [lindex $arrivals end 0]]
 }
+
+# A register left on a long upper net of the tree sees a slow edge there (two
+# on a 1.7 mm net read 250 ps at the typical corner). Register clock pins
+# whose slew exceeds $clock_pin_slew at the slow corner get a buffer of their
+# own beside them, or one for each close group.
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  if {[string match */A_CLK $name]} continue
+  set slew [get_property $pin slew_max_rise]
+  if {$slew ne "" && $slew > $clock_pin_slew} {
+    dict lappend slow_pins [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $name
+  }
+}
+set buffers 0
+dict for {net_name pins} $slow_pins {
+  foreach group [compact_groups $pins $cts_cluster_diameter] {
+    buffer_group $net_name $group $cts_leaf_buffer
+    incr buffers
+  }
+}
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+puts [format "clock pin slew: %d buffers for %d nets, clk_core registers %.3f to %.3f ns" $buffers \
+  [dict size $slow_pins] [lindex $arrivals 0 0] [lindex $arrivals end 0]]
 
 detailed_placement
 check_placement -verbose

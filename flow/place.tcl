@@ -17,6 +17,9 @@ source flow/stitch.tcl
 # every switching port gets its own buffer at the pin
 buffer_ports -inputs -outputs
 
+# the reset nets' own trees, in place of the placer's buffers
+source flow/reset_tree.tcl
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

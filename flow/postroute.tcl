@@ -1,4 +1,8 @@
 source flow/open.tcl
+# the constraints' fanout limit, and the buffers that slew and load repair may
+# not use here (the reason is given at the repair)
+set max_fanout 8
+set postroute_repair_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 if {![info exists route_input]} { set route_input $build/droute.odb }
 if {![info exists repair_stage]} { set repair_stage postroute }
 read_db $route_input
@@ -79,13 +83,108 @@ global_route -start_incremental
 # Slew and load are repaired against the extracted wires, with margins for
 # the sign-off extraction's maximum RC at the slow corner. Timing repair only
 # mends what misses the period, so that a met design is left as routed.
+#
+# Antenna diodes count toward the fanout limit that the resizer reads, though
+# not toward sign-off's, and the nets that this repair creates have no
+# extracted wires in this session, so their drivers are sized for pin loads
+# alone. On the first route with the reset trees, a leaf of the reset tree
+# that reached nine loads with its diode was split by a new sg13g2_buf_1,
+# which then drove 445 fF in sign-off against 300, with 2.79 ns of slew at its
+# loads. Nets over the limit only through diodes are therefore left out of
+# this repair, and the smallest buffers are barred from it.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} { incr diodes } else { incr loads }
+  }
+  if {$loads <= $max_fanout && $loads + $diodes > $max_fanout} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend diode_nets [get_nets -of_objects [get_pins [$driver getName]]]
+  }
+}
+puts "post-route repair: [llength $diode_nets] nets over the fanout limit only through antenna diodes left out"
+foreach net $diode_nets { set_dont_touch $net }
+# The resizer leaves a net under case analysis alone, so scan_en is freed for
+# this repair, as at placement: sign-off judges its slew in every mode, and a
+# clock gate that the tree builder cloned 1.1 mm away from its original took
+# its scan enable from the original's sg13g2_buf_1, with 2.65 ns of slew in
+# sign-off against 2.51.
+set_dont_use $postroute_repair_dont_use
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $postroute_slew_margin -cap_margin $postroute_cap_margin
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $postroute_repair_dont_use
+foreach net $diode_nets { unset_dont_touch $net }
 repair_timing -setup -skip_buffer_removal -repair_tns 100
 
 # Shift paths (Q to SCD) are timed with scan_en free, as in the tree stage.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -skip_buffer_removal -hold_margin $postroute_hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Output hold in the test modes, read on the routed database with each mode's
+# constraints in a session of its own (flow/test_hold_ends.tcl). Each port
+# below the margin gets delay cells ahead of its output buffer, as many as
+# cover its shortfall, each counted at its least delay in this session (the
+# fast corner): with one cell for each, the first route with this stage left
+# the ports 0.01 to 0.08 ns short of the margin.
+set test_ports {}
+foreach mode {shift capture} {
+  set ::env(TEST_HOLD_ODB) $route_input
+  set ::env(TEST_HOLD_SPEF) $build/${repair_stage}_start.spef
+  set ::env(TEST_HOLD_MODE) $mode
+  set ::env(TEST_HOLD_OUT) $build/${repair_stage}_${mode}_hold.txt
+  exec openroad -exit -no_init -no_splash flow/test_hold_ends.tcl >& $build/${repair_stage}_${mode}_hold.log
+  set file [open $::env(TEST_HOLD_OUT)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "$::env(TEST_HOLD_OUT): unreadable line '$line'"
+    }
+    lassign $line port slack
+    if {![dict exists $test_ports $port] || $slack < [dict get $test_ports $port]} { dict set test_ports $port $slack }
+  }
+  close $file
+}
+proc least_delay {inst} {
+  set delay {}
+  foreach edge {rise fall} {
+    set in [get_property [get_pins [[$inst findITerm A] getName]] arrival_min_$edge]
+    set out [get_property [get_pins [[$inst findITerm X] getName]] arrival_min_$edge]
+    if {$in eq "" || $out eq ""} { error "no arrival at [$inst getName]" }
+    lappend delay [expr {$out - $in}]
+  }
+  tcl::mathfunc::min {*}$delay
+}
+set delay_cells 0
+foreach port [lsort [dict keys $test_ports]] {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net at port $port" }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} { error "$port has no driver" }
+  set inst [$driver getInst]
+  set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $inputs] != 1} { error "$port: driver [$inst getName] has [llength $inputs] inputs" }
+  set input [lindex $inputs 0]
+  lassign [$inst getLocation] x y
+  set short [expr {$postroute_test_hold_margin - [dict get $test_ports $port]}]
+  while {$short > 0} {
+    insert_buffer -buffer_cell $postroute_test_hold_cell -load_pins [get_pins [$input getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name test_hold_delay -net_name test_hold_delay_net
+    set delay [least_delay [[[$input getNet] getFirstOutput] getInst]]
+    if {$delay <= 0} { error "$port: a delay cell of [format %.3f $delay] ns" }
+    set short [expr {$short - $delay}]
+    incr delay_cells
+    if {[incr cells($port)] > 6} { error "$port: six delay cells leave it [format %.3f $short] ns short of hold" }
+  }
+}
+puts "test-mode output hold: [dict size $test_ports] ports, $delay_cells delay cells"
 
 # added and resized cells
 set added {}
