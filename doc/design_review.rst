@@ -107,7 +107,7 @@ Release 1.1 review
    * - With a memory's read captures behind a clock gate, the tree script taps ``A_CLK`` two levels above the capture leaf, which now lies under the gate, so the macro misses the edge that samples its address. Separately, the 512-word wrapper clears ``pin_enable`` through its D input, so behind a gate closed in reset the memory repeats its last access in every cycle.
      - high
      - Every memory clock is tapped from the free-running ``clk_core`` tree above any gate, and ``A_CLK`` stays on the wrapper's free clock. The pin registers load in reset and in the cycle after each access.
-     - ``make check-memory-clocks`` on the post-tree and routed databases, with ``make test-check-memory-clocks`` (a memory moved below a gate and one moved to the slow tree, in copies of both, must fail); run ``reset_core`` of the locked bench on the 1.1 RTL (resets mid-pass, while the pass uses the history memories, and around coefficient and projection writes, each word then read back)
+     - ``make check-memory-clocks`` on the post-tree and routed databases, with ``make test-check-memory-clocks`` (a memory moved below a gate and one moved to the slow tree, in copies of both, must fail); the memory clocks' arrival at 1.0 and 1.1 in the clock-tree tables of ``make release-tables`` (run record Release 1.1: 3.20 to 3.41 ns against 3.35 to 3.47, two memories up to 0.023 ns later than their own 1.0 figure) and their lead over the captures in ``make clock-report``; run ``reset_core`` of the locked bench on the 1.1 RTL (resets mid-pass, while the pass uses the history memories, and around coefficient and projection writes, each word then read back)
    * - Gating the compensator control (port schedule, read pending, cleared flags, counters) outside the pass leaves the projection's window-sum requests and the configuration history reads unanswered, so no slow increment is sent and the ingress stalls on a read.
      - high
      - The control's enable is registered and high during a pass and whenever a history request from the projection or the configuration port is in flight, including its return cycles.

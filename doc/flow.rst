@@ -441,8 +441,9 @@ corner); the nets are routed again with the other touched ones. With one cell
 a port, the first route with this stage left the ports 0.01 to 0.08 ns short
 of the margin, and the ECO round then added a second cell to 29 of them. A
 line of the list that cannot be read, a cell with no delay, or a port still
-short after six cells stops the stage. On the second route's final database
-the list held 29 ports (every ``slow_data`` bit and ``slow_valid``).
+short after six cells stops the stage. On the release route the list held 32
+ports (``slow_data[0]`` to ``[30]`` and ``slow_valid``), which took 67
+cells, and output hold in the test modes came to +0.116 ns in sign-off.
 
 Fill is sg13g2_fill cells only, since
 the decap cells break the kit's M1.b rule. The GDS is streamed by KLayout from

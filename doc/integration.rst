@@ -74,8 +74,9 @@ Clocks
 ``clk_core`` (8.333 ns, 8.0 ns in the second stepping), ``clk_slow`` (25 ns)
 and ``clk_scan`` (40 ns) enter on the west side. Two multiplexers beside the
 pins select ``clk_scan`` for both domains while ``test_mode`` is 1, and both
-trees are built below them. The slow tree is delayed to the mean arrival over the
-core registers, so its insertion delay is close to the core tree's.
+trees are built below them. The slow tree is delayed towards the mean arrival
+over the core registers, balanced on estimated wires; routed, its registers
+arrive about 0.5 ns before that mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +85,19 @@ core registers, so its insertion delay is close to the core tree's.
      - mean insertion delay over its registers, slow corner
      - the same, fast corner
    * - ``clk_core``
-     - 3.56 ns
-     - 1.59 ns
+     - 3.98 ns
+     - 1.75 ns
    * - ``clk_slow``
-     - 3.30 ns
-     - 1.47 ns
+     - 3.47 ns
+     - 1.53 ns
 
-These figures are from the closure route (``make clock-report`` on its routed
-database, extracted wires), and hold for both steppings. In test mode ``clk_scan`` reaches the registers
-after 3.69 ns on average at the slow corner. The chip balances its own registers that talk to the block to these
+These figures are from the release 1.1 route (``make clock-report`` on its
+routed database, extracted wires, run record Release 1.1), and hold for both
+steppings, since the 125 MHz ECO changes no instance. At release 1.0 they were
+3.56 and 1.59 ns for ``clk_core`` and 3.30 and 1.47 ns for ``clk_slow``; the
+clock gates of 1.1 add about 0.4 ns. In test mode ``clk_scan`` reaches the
+registers after 4.11 ns on average at the slow corner (1.80 ns at the fast
+one). The chip balances its own registers that talk to the block to these
 figures. The block's port budgets count from the mean arrival at its
 registers, so the figures above are also the reference of every port delay.
 
@@ -134,7 +139,10 @@ north to south, 2.2 um wide every 75.6 um per net, and are its supply pins.
 The chip's grid must cross them on TopMetal2 with straps running east to west,
 VDD at 25 um and VSS at 75 um above the block's lower edge, each repeated every
 100 um, and must join them at every crossing with TopMetal2 to TopMetal1 vias.
-The block's IR-drop figure is computed with feeds at exactly these crossings.
+The block's IR-drop figure is computed with feeds at exactly these crossings:
+on the release 1.1 route it draws 24.8 mW at 120 MHz and 25.9 mW at 125 MHz
+on the workload (sign-off's power check, typical corner), with a static drop
+of 0.058% and 0.061% (release 1.0: 53.7 and 56.0 mW, 0.127%).
 Chip straps wider than 5 um that run side by side for more than 50 um need
 5 um between them (the kit's TM2.bR), which the 50 um spacing above allows for
 any strap width up to 45 um.
@@ -158,8 +166,8 @@ first stepping, and its logic is equivalent. The port budgets keep their
 shares of the period (3.2 ns for ``ingress_*`` and 2.8 ns for ``fast_*``), and
 ``clk_slow`` and ``clk_scan`` are unchanged. The ECO's change list,
 ``build/fofb_125/eco_changes.txt``, names every added, resized or moved
-instance. The present ECO touches none of the 86,245 instances of the base,
-since the base already meets 8.0 ns (closure route record in ``runs/``).
+instance. The present ECO touches none of the 72,486 instances of the base,
+fill aside, since the base already meets 8.0 ns (run record Release 1.1).
 
 Delivered views
 ---------------

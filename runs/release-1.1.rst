@@ -205,7 +205,8 @@ Open
   tree has 773 sg13g2_buf_1 between the synchronizer and 4,780 flip-flop
   resets, at depths of 4 to 14 cells. The flow's own timing reads the same
   recovery path at +0.52 ns at 8.0 ns on its own extraction, so its repair
-  never saw the miss; the gap to sign-off was not analysed further.
+  never saw the miss; the gap to sign-off was not analysed further here (the
+  record Release 1.1 traces it to the ECO round's load repair).
 - ``slow_data`` misses output hold in shift and capture by up to 0.035 ns at
   the fast corner; the slow tree, now balanced to the core mean, still
   arrives early at that corner after routing.

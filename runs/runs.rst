@@ -154,6 +154,16 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
      - not run
      - 2,356,307
      - `Release 1.1, first route`_
+   * - release 1.1, clean checkout (both levels)
+     - 2
+     - GDS, sign-off
+     - +1.339 (sign-off); +1.006 at 8.0 ns
+     - 0
+     - +0.023 (func, shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,361,315
+     - `Release 1.1`_
 
 .. include:: trial-synthesis.rst
 
@@ -172,3 +182,5 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
 .. include:: release-1.0.rst
 
 .. include:: release-1.1.rst
+
+.. include:: release-1.1-signoff.rst

@@ -15,50 +15,48 @@ The block is one flat level, `fofb`, in IHP SG13G2, with nine single-port SRAMs
 in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 120 MHz and the second closed at 125 MHz by a timing ECO on the routed base.
 
-![routed layout of release 1.1, second route](doc/images/fofb_routed.png)
+![routed layout of release 1.1](doc/images/fofb_routed.png)
 
 The picture is drawn by `make pictures` from the routed base's DEF and copied
-here by `make update-pictures`. It is the second route of release 1.1 on its
-3,980 x 1,137 um outline, which is not yet signed off. It shows the standard cells, the signal wiring
+here by `make update-pictures`. It is the release route of 1.1 on its
+3,980 x 1,137 um outline. It shows the standard cells, the signal wiring
 on Metal2 to Metal5, the nine memories by role and the signal pins, without
 the Metal5 and TopMetal1 supply straps.
 
-Release 1.1, in progress, recovers area and power with the function, ports,
-pin positions, memories, constraints and targets of release 1.0 kept. Its RTL
-is frozen at commit cec42ed and its outline is 3,980 x 1,137 um. Its first
-routes meet the power, cell and area aims, but neither level is signed off
-yet (section Release 1.1). The signed-off release is 1.0, and the targets
-table below gives its figures. Release 1.0 is commit 84970f6, built on a
-4,109 x 1,174 um outline: from a clean checkout of it,
-`make signoff` rebuilt both levels from the RTL to GDS, passed every own
-check with its failing case, and gave SIGNOFF PASS in whole runs of the
-120 MHz base (`signoff/fofb.toml`) and the 125 MHz ECO
-(`signoff/fofb_125.toml`). Both levels also give SIGNOFF PASS under the
-release bars (`--release`) on another clean rebuild of the same commit. The ECO touches no instance of the base, which
-already meets 8.0 ns.
+Release 1.1 is commit 6226fbf. It recovers area and power from release 1.0
+with the function, ports, pin positions, memories, constraints and targets
+kept: 24.8 mW at 120 MHz against 53.7, 53,171 logic cells against 66,892, and
+a 3,980 x 1,137 um outline against 4,109 x 1,174 um. From a clean checkout of
+it, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` rebuilt both levels
+from the RTL to GDS, passed every own check with its failing case, and gave
+SIGNOFF PASS in whole runs of the 120 MHz base (`signoff/fofb.toml`) and the
+125 MHz ECO (`signoff/fofb_125.toml`); both levels also give SIGNOFF PASS
+under the release bars (`--release`) on that build. The ECO touches no
+instance of the base, which already meets 8.0 ns. Release 1.0 (commit 84970f6,
+section Release 1.0) stays buildable from its commit.
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, from the run
-named, recorded in `runs/runs.rst`. Release 1.0 rebuilt the closure route's
-layout byte for byte, and its figures equal the closure route's.
+named, recorded in `runs/runs.rst`. The release 1.1 figures come from the
+clean-checkout release run (run record Release 1.1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +0.987 ns in sign-off, extracted | release 1.0 |
-| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +0.654 ns in sign-off, extracted | release 1.0 |
-| instances touched by the ECO | 4% | 0 of 86,245 | release 1.0 |
-| paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | freeze route, placement |
-| hold, every mode and corner | no violation | worst +0.024 ns (`shift` and `capture`, fast corner), the same in the ECO | release 1.0 |
+| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +1.339 ns in sign-off, extracted | release 1.1 |
+| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +1.006 ns in sign-off, extracted; recovery +3.56 ns | release 1.1 |
+| instances touched by the ECO | 4% | 0 of 72,486 | release 1.1 |
+| paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | release 1.1 commit, `make ci` placement |
+| hold, every mode and corner | no violation | worst +0.023 ns (`func`, `shift` and `capture`, fast corner), the same in the ECO | release 1.1 |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
-| cells | planned 66,892 logic cells by unit (specification, Planned size); the size check allows 1.5 times the specification's 62,000 | 66,892 logic cells, 9,299 of them flip-flops, at LANES = 2; size check passes | freeze route, synthesis |
-| utilization at RTL freeze, placed | 52% | 51.7% of the frozen core; 54.2% routed | freeze route, closure route |
-| outline | 3.5:1 | 4,109 x 1,174 um | freeze route |
-| static IR drop per rail | 3% | 0.127% at 53.7 mW, fed at the chip's TopMetal2 strap crossings | release 1.0 |
-| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst load 285.8 fF of 300 | release 1.0 |
-| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | release 1.0 |
-| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | release 1.0 |
+| cells | planned logic cells by unit (specification, Planned size); the size check allows 1.5 times the specification's 62,000 | 53,171 logic cells, 9,325 of them flip-flops, at LANES = 2; size check passes | release 1.1, synthesis |
+| utilization at RTL freeze, placed | 52% | 52.2% of the frozen core; 54.9% routed | release 1.1 |
+| outline | 3.5:1 | 3,980 x 1,137 um | release 1.1 |
+| static IR drop per rail | 3% | 0.058% at 24.8 mW (0.061% at 25.9 mW in the ECO), fed at the chip's TopMetal2 strap crossings | release 1.1 |
+| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst clock-pin slew 88 ps of 150 at the typical corner | release 1.1 |
+| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | release 1.1 |
+| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | release 1.1 |
 
 ## Release 1.1
 
@@ -67,43 +65,49 @@ multiplier too, and the compensator's 37-bit adders as Brent-Kung trees), and
 gates the clocks of every register group that holds its value for most of a
 frame (143 gates). The bench and the model are locked, and the locked bench
 passes on the new RTL. Each rebuilt arithmetic unit matches its 1.0 copy cycle
-by cycle (`make compare-arithmetic`). The run record Release 1.1, first route
-in `runs/` has the details, and `runs/release-1.1-before.txt` and
+by cycle (`make compare-arithmetic`). The layout gets a reset tree of its own
+in place of the placer's buffers, memory clocks no later than 3.8 ns on
+estimated wires, a compact tree trim, and post-route delay cells for the test
+modes' output hold. The run records Release 1.1, first route and Release 1.1
+in `runs/` have the details, and `runs/release-1.1-before.txt` and
 `runs/release-1.1-after.txt` the tables of both releases.
 
-| figure | release 1.0 | release 1.1, second route |
+| figure | release 1.0 | release 1.1 |
 |---|---|---|
 | power at 120 MHz, sign-off on the workload (aim 43 mW) | 53.7 mW | 24.8 mW |
+| power at 125 MHz | 56.0 mW | 25.9 mW |
 | logic cells, flat synthesis (aim 56,000) | 66,892 | 53,171 |
 | flip-flops, clock gates | 9,299, 67 | 9,325, 143 |
 | die (aim below 4,823,966 um2) | 4,109 x 1,174 um | 3,980 x 1,137 um, 4,525,260 um2 |
-| utilization placed, routed | 51.7%, 54.2% | 52.1%, 54.7% |
-| setup at 8.333 ns, sign-off | +0.987 ns | +0.131 ns |
-| setup at 8.0 ns, sign-off | +0.654 ns | -0.583 ns, recovery -0.800 ns |
-| IR drop | 0.127% | 0.055% |
+| utilization placed, routed | 51.7%, 54.2% | 52.2%, 54.9% |
+| setup at 8.333 ns, sign-off | +0.987 ns | +1.339 ns |
+| setup at 8.0 ns, sign-off | +0.654 ns | +1.006 ns |
+| hold, worst | +0.024 ns | +0.023 ns |
+| IR drop | 0.127% | 0.058% |
 | loop | 149 cycles | 149 cycles |
+| ECO instances changed | 0 | 0 |
 
-Closed: the lock of the bench and model (`signoff lock` passes, open items in
-`tb/pending`); the before tables of 1.0; the new RTL with its module
+Closed in it: the lock of the bench and model (`signoff lock` passes, open
+items in `tb/pending`); the before tables of 1.0; the new RTL with its module
 comparisons, bench, coverage and mutants; the recomputed outline with every
-pin at its committed position; memory clocks above every clock gate
-(`make check-memory-clocks`, with failing cases); setup at every gate enable
-at 8.0 ns after the tree (`make gate-enables`); the tree trim that brings the
-spread within 0.8 ns; the aims for power, cells and die area.
+pin at its committed position (sign-off's rebuilt check on both levels);
+memory clocks above every clock gate (`make check-memory-clocks`, with
+failing cases); setup at every gate enable at 8.0 ns after the tree (`make
+gate-enables`); the aims for power, cells and die area; both levels at SIGNOFF
+PASS in whole runs and under the release bars.
 
-Still open, and why 1.1 is not signed off:
+Still open:
 
-- the reset synchronizer reaches the flip-flops' resets and the gate enables'
-  reset terms through a deep tree of the smallest buffers, which misses
-  recovery (-0.80 ns) and a gate enable (-0.58 ns) at 8.0 ns in sign-off;
-- `slow_data` misses output hold in shift and capture by up to 0.035 ns at the
-  fast corner;
-- one load of 308.5 fF against 300, and nine clock pins with 250 ps of slew
-  against 150 at the typical corner;
-- no whole sign-off run, release run or uninterrupted `make signoff` has been
-  made on 1.1, so runs/signoff.csv still holds release 1.0's figures;
+- two memory clocks arrive a little later than at 1.0 in sign-off's
+  extraction (projection memory 0 at 3.411 ns against 3.399, golden at 3.402
+  against 3.379); all nine lie within 1.0's range of 3.35 to 3.47 ns or below
+  it;
 - mutants: 26 of 30 and 19 of 20 (bars 85% and 70%), with survivors 13, 14,
-  23, 33 and 108 in `tb/pending`.
+  23, 33 and 108 in `tb/pending`;
+- the multipliers have no formal proof of equality with their 1.0 copies;
+  they are compared cycle by cycle;
+- no chip-level timing has read the views yet, and the SPEF in the views is
+  one nominal extraction.
 
 ## Release 1.0
 
@@ -136,18 +140,19 @@ not committed; the integration notes describe them.
 | item | written by | where | state |
 |---|---|---|---|
 | pin order of each edge (north for the BPM aggregator, south for the corrector link block, east, west) | `make pin-orders`, `make update-pin-orders` | `doc/pin_order/*.txt` (committed) | equal to the release build of both levels (sign-off rebuilt check) |
-| 120 MHz views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make views` | `build/fofb/views` | signed off and read back (`make read-views`), release 1.0 |
-| 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off and read back, release 1.0 |
+| 120 MHz views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make views` | `build/fofb/views` | signed off and read back (`make read-views`), release 1.1 |
+| 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off and read back, release 1.1 |
 | 125 MHz views against the 120 MHz views | `make compare-views` | | equal apart from dates, as the empty change list says; `fofb_func.sdc` differs in the period and budgets |
-| ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 86,245 instances against the 4% limit (`make check-eco-size`), release 1.0 |
-| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.0 |
+| ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 72,486 instances against the 4% limit (`make check-eco-size`), release 1.1 |
+| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.1 |
 
 ## RTL freeze
 
 The RTL of release 1.1 is frozen at commit cec42ed, which adds the clock
 gating to the rebuilt arithmetic of commit 512f287. Its outline, recomputed as
-at 1.0 for 52% of the core placed at 3.5:1, is 3,980 x 1,137 um, filled 52.1%
-on the placed database (`make check-floorplan`).
+at 1.0 for 52% of the core placed at 3.5:1, is 3,980 x 1,137 um, filled 52.2%
+on the placed database of the release route (`make check-floorplan`; 52.1% on
+the first routes).
 
 The RTL of release 1.0 was frozen at commit fbb0dda, which keeps one
 pin-register set for each memory. Any later RTL change needs a reason from a report, a review or a
