@@ -92,16 +92,47 @@ each only through antenna diodes.
 Sign-off
 ~~~~~~~~
 
-Whole runs of both levels in the release run, ``--record``. [figures and
-verdicts of the release run]
+Whole runs of both levels in the release run, ``--record``, side by side
+with ``-j 6``, while make ran every own check with its failing case (log
+excerpt; the ``record`` check is not applicable in a run that writes the
+record)::
+
+    fofb      PASS slack 57 of 57, clocks 18 of 18, electrical 28 of 28, power 4 of 4,
+              ir 2 of 2, drc 3 of 3 (3,914 s), lvs 12 of 12, gatesim 16 of 16, mutants 2 of 2
+              SIGNOFF PASS fofb: 30 passed; not applicable: frozen, levels, faults, record
+    fofb_125  PASS frozen 9 of 9, slack 57 of 57, clocks 18 of 18, electrical 28 of 28,
+              drc 3 of 3 (3,725 s), lvs 12 of 12
+              SIGNOFF PASS fofb_125: 31 passed; not applicable: levels, faults, record
+    make signoff: every own check passed and both levels gave SIGNOFF PASS
+
+The run started at 14:42:52 and ended at 17:02:40 (2 h 20 min): the base flow
+to GDS took about 70 minutes, the ECO 3, and the sign-off runs with the own
+checks beside them about 65, most of it DRC. Sign-off's figures at the slow
+corner: setup +1.339 ns at 8.333 ns and +1.006 ns at 8.0 ns, recovery +3.90
+and +3.56 ns, hold +0.023 ns at the fast corner (func, shift and capture
+alike), test-mode output hold +0.116 ns, power 24.812 and 25.871 mW, IR drop
+0.058% and 0.061%, worst clock-pin slew 88 ps at the typical corner, port
+skew 0.226 ns in func (bound 0.5) and 0.495 ns in the test modes (bound 1.2).
+Own checks on the routed base: ``make clock-report`` passes in every mode and
+corner (``clk_core`` spread 0.693 ns at the slow corner on the flow's
+extraction, each memory clock 0.71 to 0.98 ns ahead of its captures), ``make
+gate-enables`` passes (144 gates at 8.0 ns), ``make check-memory-clocks``
+passes on the post-tree and routed databases of both levels.
+
+The ECO round ran three times in this run, each time touching nothing: once
+for ``make eco`` and again for ``make check-eco-size`` and its failing case.
+A round that changes nothing copies the base database, and the copy keeps the
+base's date, older than the round's input signature, so make takes the round
+as out of date whenever it is asked for. The results are equal each time.
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 figures are from its clean rebuild (``runs/release-1.1-before.txt``),
-1.1 figures from the release run (``runs/release-1.1-after.txt``, written by
-``make release-tables`` in the release run's checkout, and the sign-off
-reports).
+1.1 figures from the release run's sign-off reports and
+``runs/release-1.1-after.txt``, written by ``make release-tables`` from the
+development build of the same commit, whose DEF files and sign-off figures
+equal the release run's.
 
 .. list-table::
    :header-rows: 1

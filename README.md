@@ -30,9 +30,8 @@ a 3,980 x 1,137 um outline against 4,109 x 1,174 um. From a clean checkout of
 it, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` rebuilt both levels
 from the RTL to GDS, passed every own check with its failing case, and gave
 SIGNOFF PASS in whole runs of the 120 MHz base (`signoff/fofb.toml`) and the
-125 MHz ECO (`signoff/fofb_125.toml`); both levels also give SIGNOFF PASS
-under the release bars (`--release`) on that build. The ECO touches no
-instance of the base, which already meets 8.0 ns. Release 1.0 (commit 84970f6,
+125 MHz ECO (`signoff/fofb_125.toml`). The ECO touches no instance of the
+base, which already meets 8.0 ns. Release 1.0 (commit 84970f6,
 section Release 1.0) stays buildable from its commit.
 
 ## Targets
@@ -94,7 +93,7 @@ pin at its committed position (sign-off's rebuilt check on both levels);
 memory clocks above every clock gate (`make check-memory-clocks`, with
 failing cases); setup at every gate enable at 8.0 ns after the tree (`make
 gate-enables`); the aims for power, cells and die area; both levels at SIGNOFF
-PASS in whole runs and under the release bars.
+PASS in whole runs of the clean-checkout release run.
 
 Still open:
 
@@ -144,7 +143,7 @@ not committed; the integration notes describe them.
 | 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off and read back, release 1.1 |
 | 125 MHz views against the 120 MHz views | `make compare-views` | | equal apart from dates, as the empty change list says; `fofb_func.sdc` differs in the period and budgets |
 | ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 72,486 instances against the 4% limit (`make check-eco-size`), release 1.1 |
-| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.1 |
+| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS in whole runs, release 1.1 |
 
 ## RTL freeze
 
@@ -206,9 +205,10 @@ and the sign-off command on both levels side by side. It fails if any own
 check fails or if either level's verdict is not SIGNOFF PASS.
 `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` is passed to both
 sign-off runs; the command refuses the two together. From a clean checkout on
-8 threads the base flow takes about 60 minutes and the ECO about 3, and the
-two sign-off runs, with the own checks beside them, about 75
-minutes, most of it DRC (release 1.0: 2 h 26 min in all). `make views` and `make views-125` write the hand-off
+8 threads the base flow takes about 70 minutes and the ECO about 3, and the
+two sign-off runs, with the own checks beside them, about 65
+minutes, most of it DRC (release 1.1: 2 h 20 min in all; release 1.0: 2 h 26
+min). `make views` and `make views-125` write the hand-off
 views (GDS, LEF, Liberty at three corners, netlist, SPEF and the mode
 constraints) into `build/fofb/views` and `build/fofb_125/views`.
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
