@@ -97,6 +97,8 @@ PASS in whole runs of the clean-checkout release run.
 
 Still open:
 
+- the release bars (`signoff run --release`) have not yet given a verdict on
+  1.1;
 - two memory clocks arrive a little later than at 1.0 in sign-off's
   extraction (projection memory 0 at 3.411 ns against 3.399, golden at 3.402
   against 3.379); all nine lie within 1.0's range of 3.35 to 3.47 ns or below
