@@ -10,6 +10,26 @@ clean checkout's on both levels, and its figures below equal the release
 run's. The first routes of 1.1 and their misses are in the record Release
 1.1, first route.
 
+Release bars
+~~~~~~~~~~~~
+
+After ``runs/signoff.csv`` from the release run was committed (commit
+7bb8c71, which changes only README, doc and runs), the same checkout, pulled
+to that commit, ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` on
+the release run's build, from 17:10 to 17:38. Every own check passed again and
+both levels gave SIGNOFF PASS under the release bars, the record check now
+comparing the run's figures with the committed file::
+
+    fofb      PASS record 19 of 19, slack 57 of 57, drc 3 of 3 (1,139 s)
+              SIGNOFF PASS fofb: 31 passed; not applicable: frozen, levels, faults
+    fofb_125  PASS record 19 of 19, slack 57 of 57, drc 3 of 3 (1,245 s)
+              SIGNOFF PASS fofb_125: 32 passed; not applicable: levels, faults
+    make signoff: every own check passed and both levels gave SIGNOFF PASS
+
+Sign-off notes that under the release bars it did not run the kit's extra
+DRC rules, as for any release of over 10,000 cells; the ``--record`` runs
+above ran them and passed (3,914 and 3,725 s).
+
 Causes of the first route's misses and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -30,8 +30,10 @@ a 3,980 x 1,137 um outline against 4,109 x 1,174 um. From a clean checkout of
 it, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` rebuilt both levels
 from the RTL to GDS, passed every own check with its failing case, and gave
 SIGNOFF PASS in whole runs of the 120 MHz base (`signoff/fofb.toml`) and the
-125 MHz ECO (`signoff/fofb_125.toml`). The ECO touches no instance of the
-base, which already meets 8.0 ns. Release 1.0 (commit 84970f6,
+125 MHz ECO (`signoff/fofb_125.toml`). With the record of that run committed,
+`make signoff SIGNOFF_ARGS=--release` on the same build passed every own check
+again and both levels gave SIGNOFF PASS under the release bars. The ECO
+touches no instance of the base, which already meets 8.0 ns. Release 1.0 (commit 84970f6,
 section Release 1.0) stays buildable from its commit.
 
 ## Targets
@@ -93,12 +95,11 @@ pin at its committed position (sign-off's rebuilt check on both levels);
 memory clocks above every clock gate (`make check-memory-clocks`, with
 failing cases); setup at every gate enable at 8.0 ns after the tree (`make
 gate-enables`); the aims for power, cells and die area; both levels at SIGNOFF
-PASS in whole runs of the clean-checkout release run.
+PASS in whole runs of the clean-checkout release run and under the release
+bars.
 
 Still open:
 
-- the release bars (`signoff run --release`) have not yet given a verdict on
-  1.1;
 - two memory clocks arrive a little later than at 1.0 in sign-off's
   extraction (projection memory 0 at 3.411 ns against 3.399, golden at 3.402
   against 3.379); all nine lie within 1.0's range of 3.35 to 3.47 ns or below
@@ -145,7 +146,7 @@ not committed; the integration notes describe them.
 | 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off and read back, release 1.1 |
 | 125 MHz views against the 120 MHz views | `make compare-views` | | equal apart from dates, as the empty change list says; `fofb_func.sdc` differs in the period and budgets |
 | ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 72,486 instances against the 4% limit (`make check-eco-size`), release 1.1 |
-| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS in whole runs, release 1.1 |
+| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.1 |
 
 ## RTL freeze
 
