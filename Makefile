@@ -443,6 +443,21 @@ clock-tree-table:
 	  > $(TABLES)/clock_tree_$(LEVEL).log 2>&1 || { grep -v GRT-0240 $(TABLES)/clock_tree_$(LEVEL).log | tail -n 20; exit 1; }
 	@cat $(TABLES)/clock_tree_$(LEVEL).txt
 
+# the clk_core tree's cells below its gates against the fanout-8 floor, from
+# the table above; and a copy of that table with one gate row cut, which must
+# fail
+tree-floor:
+	@python3 scripts/tree_floor.py $(TABLES)/clock_tree_$(LEVEL).txt > $(TABLES)/tree_floor_$(LEVEL).txt || { cat $(TABLES)/tree_floor_$(LEVEL).txt; exit 1; }
+	@cat $(TABLES)/tree_floor_$(LEVEL).txt
+
+test-tree-floor:
+	@mkdir -p $(TABLES)/cases
+	awk '/^clock gates:/ { section = 1 } section && /_gate/ && !done { done = 1; next } 1' \
+	  $(TABLES)/clock_tree_$(LEVEL).txt > $(TABLES)/cases/gate_row_cut.txt
+	@if python3 scripts/tree_floor.py $(TABLES)/cases/gate_row_cut.txt > $(TABLES)/cases/gate_row_cut.log 2>&1; then \
+	  echo "the tree floor passed a table with one gate row cut"; exit 1; \
+	else grep "TREE FLOOR FAIL" $(TABLES)/cases/gate_row_cut.log; echo "the tree floor rejected a table with one gate row cut, as expected"; fi
+
 # copies of the power file cut mid-line and at a line end, one with a total
 # doubled, and a missing one, each of which must fail
 test-power-table:
@@ -465,7 +480,7 @@ record_command = make $(if $(filter-out Makefile,$(MAKEFILE_LIST)),$(addprefix -
 table_levels = $(notdir $(BUILD)) $(notdir $(ECO_BUILD)) $(notdir $(ECO_150_BUILD))
 
 release-tables:
-	$(tables_make) power-table clock-tree-table
+	$(tables_make) power-table clock-tree-table tree-floor
 	$(tables_make) power-table clock-tree-table BUILD=$(ECO_BUILD) CLK_CORE_PERIOD=$(ECO_PERIOD) TABLES=$(TABLES)
 	$(tables_make) power-table clock-tree-table BUILD=$(ECO_150_BUILD) CLK_CORE_PERIOD=$(ECO_150_PERIOD) TABLES=$(TABLES)
 	$(tables_make) unit-counts BUILD=$(TABLES)
@@ -473,6 +488,7 @@ release-tables:
 	  for level in $(table_levels); do echo; cat $(TABLES)/power_$$level.txt; done; \
 	  echo; echo "cells by unit from make unit-counts (synthesis that keeps the hierarchy)"; cat $(TABLES)/unit_counts/units.txt; \
 	  for level in $(table_levels); do echo; cat $(TABLES)/clock_tree_$$level.txt; done; \
+	  echo; echo "fanout floor of the base's clk_core tree from make tree-floor"; cat $(TABLES)/tree_floor_$(notdir $(BUILD)).txt; \
 	} > $(RECORD)
 	@echo "$(RECORD) written"
 
@@ -748,6 +764,7 @@ signoff: final eco
 
 # layout, placement density and clock tree pictures of the routed base, and
 # their committed copies
+.PHONY: tree-floor test-tree-floor
 .PHONY: pictures update-pictures test-clock-tree-picture
 picture_lefs = $$(echo 'source flow/config.tcl; puts [join [concat $$tech_lef $$cell_lef $$macro_lefs] ,]' | tclsh)
 layout_pictures := $(BUILD)/pictures/fofb_routed.png $(BUILD)/pictures/closure_density.png
