@@ -699,7 +699,8 @@ compare-views-$(1): $(2)/base/views/fofb_slow.lib
 	python3 scripts/compare_views.py $(2)/base/views $(2)/views $(2)/eco_changes.txt
 
 # a copy of the level's views with one buffer that the change list lacks,
-# which must fail on that buffer
+# which must fail on that buffer, and one whose slow model states an area 1%
+# larger, which must fail on the area
 test-compare-views-$(1): $(2)/base/views/fofb_slow.lib
 	@mkdir -p $(2)/cases
 	python3 tests/cases/extra_buffer.py $(2)/views $(2)/cases/extra_buffer
@@ -709,6 +710,13 @@ test-compare-views-$(1): $(2)/base/views/fofb_slow.lib
 	elif grep "VIEWS DIFFER netlist: extra_case_buffer " $(2)/cases/extra_buffer.log; then \
 	  echo "the views comparison rejected a buffer that the change list lacks, as expected"; \
 	else tail -n 20 $(2)/cases/extra_buffer.log; echo "the views comparison failed without naming the extra buffer"; exit 1; fi
+	python3 tests/cases/raised_area.py $(2)/views $(2)/cases/raised_area
+	@if python3 scripts/compare_views.py $(2)/base/views $(2)/cases/raised_area $(2)/eco_changes.txt \
+	    > $(2)/cases/raised_area.log 2>&1; then \
+	  echo "the views comparison passed a model area 1% larger"; exit 1; \
+	elif grep "VIEWS DIFFER model slow: .*area" $(2)/cases/raised_area.log; then \
+	  echo "the views comparison rejected a model area 1% larger, as expected"; \
+	else tail -n 20 $(2)/cases/raised_area.log; echo "the views comparison failed without naming the area"; exit 1; fi
 endef
 
 # A level whose folder is the build folder is being checked by level_make,
@@ -726,9 +734,13 @@ test-compare-views: test-compare-views-125
 # every level from a clean checkout: pin orders, final views, the sign-off
 # command and every own check, each run whatever the others gave. The pin
 # orders come first, since sign-off compares them with the committed ones.
-# The three sign-off runs then start side by side, four jobs each on the 15
-# cores, with the own checks beside them, and each must end in SIGNOFF PASS.
+# The sign-off runs then go at most SIGNOFF_PARALLEL at a time, four jobs
+# each on the 15 cores, with the own checks beside them, and each must end in
+# SIGNOFF PASS. Three side by side ran out of the machine's 47 GB: with the DRC
+# decks of all three levels running, the kernel killed one level's run at
+# about 7 GB, and its log ended without a verdict.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 2
 signoff_levels := fofb $(addprefix fofb_,$(eco_levels))
 SIGNOFF_OWN_CHECKS := check-four-state test-check-four-state check-floorplan test-check-floorplan \
   check-floorplan-routed check-scan-shift test-scan-shift clock-report test-clock-report check-tm2 test-check-tm2 \
@@ -740,18 +752,17 @@ ECO_OWN_CHECKS := check-floorplan-routed check-scan-shift clock-report check-tm2
   liberty-check check-memory-clocks
 LEVEL_OWN_CHECKS := $(foreach level,$(eco_levels),compare-views-$(level) test-compare-views-$(level))
 signoff: final eco
-	@failed=""; runs=""; mkdir -p build/signoff; \
+	@failed=""; runs=""; mkdir -p build/signoff; rm -f $(foreach level,$(signoff_levels),build/signoff/$(level).log); \
 	$(MAKE) --no-print-directory pin-orders || failed="$$failed pin-orders"; \
 	for level in $(eco_levels); do $(MAKE) --no-print-directory pin-orders-$$level || failed="$$failed pin-orders-$$level"; done; \
-	for level in $(signoff_levels); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1 & \
-	  runs="$$runs $$level:$$!"; \
-	done; \
+	printf '%s\n' $(signoff_levels) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL \
+	  sh -c 'signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) --out build/signoff/LEVEL $(SIGNOFF_ARGS) > build/signoff/LEVEL.log 2>&1' & \
+	runs=$$!; \
 	for target in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	$(foreach level,$(eco_levels),for target in $(ECO_OWN_CHECKS); do \
 	  $(call level_make,$(eco_build_$(level)),$(eco_period_$(level))) $$target || failed="$$failed $(level):$$target"; done; )\
 	for target in $(LEVEL_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	for run in $$runs; do wait $${run#*:} || failed="$$failed signoff-$${run%%:*}"; done; \
+	wait $$runs || failed="$$failed signoff-runs"; \
 	tail -n 40 $(foreach level,$(signoff_levels),build/signoff/$(level).log); \
 	for level in $(signoff_levels); do \
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS $$level:" || failed="$$failed verdict-$$level"; \

@@ -302,8 +302,17 @@ def flatten(group, path, entries):
     return entries
 
 
+NUMBER = r"-?\d+\.?\d*(?:[eE][-+]?\d+)?"
+AREA_ROUNDING = 1e-4
+
+
 def numbers(value):
-    return [float(number) for number in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", value)]
+    return [float(number) for number in re.findall(NUMBER, value)]
+
+
+def text_of(value):
+    """The entry with its numbers taken out."""
+    return re.sub(NUMBER, "#", value)
 
 
 for corner in ("slow", "typ", "fast"):
@@ -315,15 +324,36 @@ for corner in ("slow", "typ", "fast"):
     eco_entries = flatten(read_liberty(liberty[1]), "", {})
     for key in sorted(set(base_entries) ^ set(eco_entries))[:10]:
         differ(f"model {corner}: {key} is in only one level's model")
-    tables = [key for key in base_entries if key in eco_entries and base_entries[key] != eco_entries[key]]
+    changed = [key for key in base_entries if key in eco_entries and base_entries[key] != eco_entries[key]]
+    tables = [key for key in changed if "/values" in key or "/index_" in key]
     largest = 0.0
-    for key in tables:
+    for key in changed:
         first, second = numbers(base_entries[key]), numbers(eco_entries[key])
-        if len(first) != len(second) or "/values" not in key and "/index_" not in key:
+        if len(first) != len(second) or text_of(base_entries[key]) != text_of(eco_entries[key]):
             differ(f"model {corner}: {key} is {base_entries[key]} in the base, {eco_entries[key]} in the ECO")
-        else:
+        elif key in tables:
             largest = max([largest] + [abs(one - two) for one, two in zip(first, second)])
-    print(f"model {corner}: {len(tables)} entries differ, by up to {largest:.5f} ns")
+        elif key.endswith("/area"):
+            # write_timing_model sums the cells' areas in single precision
+            # and in instance order (4,201,952.5 um2 in the base's model,
+            # against 4,203,294.5 summed in double precision from the same
+            # database), so the sum moves with the order of the instances.
+            # The netlist above judges every instance; the area is held to
+            # that rounding.
+            if abs(first[0] - second[0]) > AREA_ROUNDING * abs(first[0]):
+                differ(f"model {corner}: {key} is {base_entries[key]} in the base, {eco_entries[key]} in the ECO, "
+                       f"more than {AREA_ROUNDING:.0e} of it")
+            else:
+                notes.append(f"model {corner}: area {base_entries[key]} in the base, {eco_entries[key]} in the ECO, "
+                             f"within the single-precision rounding of {AREA_ROUNDING:.0e}")
+        elif touched:
+            # a port's capacitance and the note of the derate offsets follow
+            # the changed cells and rerouted nets, as the tables do
+            notes.append(f"model {corner}: {key} is {base_entries[key]} in the base, {eco_entries[key]} in the ECO")
+        else:
+            differ(f"model {corner}: {key} is {base_entries[key]} in the base, {eco_entries[key]} in the ECO")
+    print(f"model {corner}: {len(tables)} table entries differ, by up to {largest:.5f} ns; "
+          f"{len(changed) - len(tables)} other entries differ")
     for key in tables[:5]:
         print(f"  {key}")
     if tables and not touched:
