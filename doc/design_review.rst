@@ -139,12 +139,12 @@ Release 1.2 review
    * - The clock report compares a memory's late clock with the mean late arrival of its captures (0.71 to 0.98 ns at 1.1), but the timer takes the earliest capture at the early derate, so a lead sized on that measure leaves the 512-word read captures 0.2 to 0.3 ns short at 6.667 ns, and the ECO cannot mend a path without logic.
      - high
      - The lead is the read-capture setup slack at 6.667 ns on the base by the timer, with a margin of 0.02 ns for every memory (specification, Memory read leads). Memory clocks come from quarter-point branches through buffers of their own, and the gates over a memory's read captures hang one level deeper where the estimated slack is short.
-     - ``make memory-leads`` on the routed base at 6.667 ns, with ``make test-memory-leads`` (golden clocked from the latest leaf must fail); the period report and sign-off slack of ``fofb_150`` (run record Release 1.2)
+     - ``make memory-leads`` on the routed base at 6.667 ns, with ``make test-memory-leads`` (golden clocked from the latest leaf must fail): on the release 1.2 candidate build +0.111 to +0.203 ns on the six 512-word memories and +1.178 to +1.471 ns on the others; sign-off's setup on ``fofb_150``, +0.011 ns in its whole run, on the configuration read path from ``cfg_address[0]`` to ``control_rdata[0]`` and not on a read capture (run record Release 1.2, Candidate build)
    * - A single spine from the middle puts the ``ingress_ready`` register at the junction and bank group 3's pipe gate 1.58 mm east, 1.0 to 1.2 ns apart against the 0.8 ns bound, and the earliest register also sets the port window.
      - high
      - The trunk ends in a binary tree of equal branches (centre, quarter points, eighths, sixteenths as taps), so every tap is the same wire and buffers from the root; gates are matched to their subtrees by the level at which they hang.
-     - ``make clock-report`` on the routed base in every mode and corner (spread against 0.8 ns over the ``clk_core`` registers and 1.2 ns for ``clk_scan``); sign-off ``clocks`` on all three levels (run record Release 1.2)
+     - ``make clock-report`` on the routed base in every mode and corner (spread against 0.8 ns over the ``clk_core`` registers and 1.2 ns for ``clk_scan``): 0.730 ns over ``clk_core`` and 0.730 ns for ``clk_scan`` at the slow corner on the candidate build; sign-off ``clocks`` passed in the whole runs of all three levels (run record Release 1.2, Candidate build)
    * - ``fofb_125`` keeps ``placement`` frozen while the post-route script legalizes every resized cell, so the first shifted cell of a 150 MHz round fails ``frozen``, though the requirements allow moves within 4%.
      - medium
      - ``fofb_150`` keeps ports, logic, clock tree, pins, pin order, outline and the TopMetal1 layers, not placement. The round's change list counts every cell whose master, location or orientation differs from the base after routing, and moves count in the 4%.
-     - ``make check-eco-size-150`` with ``make test-check-eco-size-150`` (4% and one more must fail); sign-off ``frozen`` on ``fofb_150`` (run record Release 1.2)
+     - ``make check-eco-size-150`` with ``make test-check-eco-size-150`` (4% and one more must fail): 1 of 71,029 instances on the candidate build, one buffer resized and moved; sign-off ``frozen`` passed in the whole run of ``fofb_150`` (run record Release 1.2, Candidate build)

@@ -611,8 +611,8 @@ These checks run on the final layout unless the table says otherwise.
      - ``test-read-views``: one net's section cut from the SPEF
    * - ``compare-views``, ``compare-views-150``
      - ``scripts/compare_views.py``
-     - an instance of the 125 MHz or the 150 MHz views differs from the base's views written at the level's period (netlist, parasitics, abstract, timing models, layout; dates aside) without being named in the level's change list
-     - ``test-compare-views``, ``test-compare-views-150``: one buffer added to the level's netlist, which must be named in the failure
+     - an instance of the 125 MHz or the 150 MHz views differs from the base's views written at the level's period (netlist, parasitics, abstract, timing models, layout; dates aside) without being named in the level's change list; a timing table differs while the list is empty; the model's area differs by more than 1e-4 of itself (a single-precision sum in instance order); any other model entry differs while the list is empty, or differs in its text beside the numbers
+     - ``test-compare-views``, ``test-compare-views-150``: one buffer added to the level's netlist, which must be named in the failure, and the slow model's area raised by 1%
    * - ``check-memory-clocks``
      - ``scripts/check_memory_clocks.tcl``
      - on the post-tree and the routed database, a memory's ``A_CLK`` is unconnected, or its net traced back to the clock port passes a cell other than a buffer, inverter, delay cell or clock multiplexer (a clock gate in particular), or it belongs to the tree of ``clk_slow``'s multiplexer, or no memory is found
@@ -699,9 +699,13 @@ Sign-off
 ``make signoff`` builds the final database of the base and of both ECO levels
 from a clean checkout and writes the pin orders of all three. It then starts
 ``signoff run`` on ``signoff/fofb.toml``, ``signoff/fofb_125.toml`` and
-``signoff/fofb_150.toml``, each into ``build/signoff/LEVEL``, side by side
-with ``-j 4`` each (``SIGNOFF_JOBS``), so that the three runs fit the
-machine's 15 cores. Beside them it runs every own check above but the three
+``signoff/fofb_150.toml``, each into ``build/signoff/LEVEL``, at most two at a
+time (``SIGNOFF_PARALLEL``) with ``-j 4`` each (``SIGNOFF_JOBS``). Three side
+by side ran out of the machine's 47 GB on the release 1.2 candidate build:
+with the DRC decks of all three levels running, the kernel killed one run's
+main process at 6.9 GB, and its log ended without a verdict, which the target
+counts as a failure. Each level's log is removed before the runs start, so an
+old verdict cannot stand for a run that did not end. Beside them it runs every own check above but the three
 tables, the routed-layout checks again on each ECO database (floorplan, scan
 shift, clock trees, memory clocks, TopMetal2, feed points, views and their
 read-back), and the comparison of each ECO level's views with the base's.

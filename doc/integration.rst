@@ -90,17 +90,17 @@ east edge, delayed towards the mean arrival over the core registers.
      - 1.08 ns
    * - ``clk_slow``
      - 2.39 ns
-     - 1.11 ns
+     - 1.10 ns
 
-These figures are from the release 1.2 development route (``make
-clock-report`` on its routed database, extracted wires, run record Release
-1.2), and hold for all three grades, since neither ECO changes an instance of
-it. At release 1.1 they were 3.98 and 1.75 ns for ``clk_core`` and 3.47 and
-1.53 ns for ``clk_slow``. In test mode ``clk_scan`` reaches the registers
-after 2.44 ns on average at the slow corner (1.14 ns at the fast one). The
-chip balances its own registers that talk to the block to these figures. The
-block's port budgets count from the mean arrival at its registers, so the
-figures above are also the reference of every port delay.
+These figures are from the release 1.2 candidate build, a clean clone of
+commit 85d1ba3 (``make clock-report`` on its routed base, extracted wires, run
+record Release 1.2), and hold for all three grades, since neither ECO touches
+the clock tree. At release 1.1 they were 3.98 and 1.75 ns for ``clk_core`` and
+3.47 and 1.53 ns for ``clk_slow``. In test mode ``clk_scan`` reaches the
+registers after 2.43 ns on average at the slow corner (1.13 ns at the fast
+one). The chip balances its own registers that talk to the block to these
+figures. The block's port budgets count from the mean arrival at its
+registers, so the figures above are also the reference of every port delay.
 
 Timing budgets
 --------------
@@ -132,6 +132,51 @@ sg13g2_buf_4 and every output to load 10 fF.
 ``rst_slow_n`` are asynchronous, active low and synchronized inside, and each
 must stay low for at least 200 ns with both clocks running.
 
+With these budgets the block leaves the following worst slack at its ports,
+timed on its own layout with propagated clocks (setup at the slow corner, hold
+at the fast one; the block side of ``make liberty-check`` on each grade's
+views, candidate build of release 1.2). The ``fast_ready`` input and the
+``ingress_data`` inputs bound the 150 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, 120 MHz
+     - setup, 125 MHz
+     - setup, 150 MHz
+     - hold, every grade
+   * - ``ingress_*`` inputs
+     - +2.058 ns
+     - +1.858 ns
+     - +1.058 ns
+     - +0.152 ns
+   * - ``ingress_ready`` output
+     - +3.763 ns
+     - +3.563 ns
+     - +2.763 ns
+     - +0.297 ns
+   * - ``fast_ready`` input
+     - +2.062 ns
+     - +1.846 ns
+     - +0.979 ns
+     - +0.230 ns
+   * - ``fast_*`` outputs
+     - +4.152 ns
+     - +3.936 ns
+     - +3.070 ns
+     - +0.156 ns
+   * - ``slow_ready`` input
+     - +5.815 ns
+     - +5.815 ns
+     - +5.815 ns
+     - +0.328 ns
+   * - ``slow_*`` outputs
+     - +10.806 ns
+     - +10.806 ns
+     - +10.806 ns
+     - +0.144 ns
+
 Power
 -----
 
@@ -141,9 +186,11 @@ The chip's grid must cross them on TopMetal2 with straps running east to west,
 VDD at 25 um and VSS at 75 um above the block's lower edge, each repeated every
 100 um, and must join them at every crossing with TopMetal2 to TopMetal1 vias.
 The block's IR-drop figure is computed with feeds at exactly these crossings:
-on the release 1.1 route it draws 24.8 mW at 120 MHz and 25.9 mW at 125 MHz
-on the workload (sign-off's power check, typical corner), with a static drop
-of 0.058% and 0.061% (release 1.0: 53.7 and 56.0 mW, 0.127%).
+on the release 1.2 candidate build it draws 23.4 mW at 120 MHz, 24.4 mW at
+125 MHz and 29.2 mW at 150 MHz on the workload (sign-off's power check,
+typical corner), with a static drop of 0.092%, 0.096% and 0.115% (release
+1.1: 24.8 and 25.9 mW, 0.058% and 0.061%; release 1.0: 53.7 and 56.0 mW,
+0.127%).
 Chip straps wider than 5 um that run side by side for more than 50 um need
 5 um between them (the kit's TM2.bR), which the 50 um spacing above allows for
 any strap width up to 45 um.
@@ -180,15 +227,19 @@ stepping is. The port budgets keep their shares of the period (2.667 ns for
 budget and ``clk_scan`` are unchanged. Its ECO keeps the ports, logic, clock
 tree, pins and their order, outline and the TopMetal1 straps, and may move a
 cell it resizes; its change list, ``build/fofb_150/eco_changes.txt``, names
-every added, resized or moved instance. Its views are written by ``make
-views-150`` into ``build/fofb_150/views``.
+every added, resized or moved instance. On the release 1.2 candidate build
+the round resized one sg13g2_buf_1 on a data path to sg13g2_buf_2 and the
+legalizer moved it, 1 of 71,029 instances against the limit of 4%, and left
+setup at +0.011 ns in sign-off. Its views are written by ``make views-150``
+into ``build/fofb_150/views``.
 
 Delivered views
 ---------------
 
 ``make views`` writes the views of the first stepping into
-``build/fofb/views``, and ``make views-125`` those of the second into
-``build/fofb_125/views``:
+``build/fofb/views``, ``make views-125`` those of the second into
+``build/fofb_125/views`` and ``make views-150`` those of the 150 MHz grade into
+``build/fofb_150/views``:
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +273,14 @@ the abstract with the kit's technology LEF, each timing model, the netlist
 linked against the kit's cells and memories, and the parasitics annotated on
 that netlist. Its ports must agree across abstract, models and netlist, and
 every net with a load must carry parasitics. ``make compare-views`` holds the
-second stepping's views against the first's and fails on any instance that
-differs without being named in the ECO's change list.
+second stepping's views against the first's, and ``make compare-views-150``
+the 150 MHz grade's, each against the base's views written at the grade's
+period. Either fails on any instance that differs without being named in the
+ECO's change list, on a timing table that differs while the list is empty,
+and on any other model entry that differs beyond what the change explains:
+a port's capacitance and the note of the derate offsets may follow a
+non-empty list, and the model's area, a single-precision sum that moves with
+the order of the instances, only by 1e-4 of itself.
 
 Liberty models
 --------------
@@ -258,18 +315,20 @@ other arc does:
      - setup constraints raised by
      - hold constraints raised by
    * - slow
-     - 0.210 to 0.427 ns
-     - 0.210 to 0.266 ns
+     - 0.138 to 0.367 ns
+     - 0.129 to 0.180 ns
    * - typical
-     - 0.134 to 0.271 ns
-     - 0.134 to 0.169 ns
+     - 0.090 to 0.234 ns
+     - 0.085 to 0.117 ns
    * - fast
-     - 0.092 to 0.181 ns
-     - 0.092 to 0.115 ns
+     - 0.063 to 0.156 ns
+     - 0.059 to 0.085 ns
 
-The figures are those of the views written by this flow from the release 1.1
-databases of both steppings, which agree to 0.01 ps. The resets' setup
-constraints are raised by 0.030 to 0.064 ns.
+The figures are those of the views of all three grades of the release 1.2
+candidate build, which agree to 0.1 ps (release 1.1: 0.210 to 0.427 ns for
+setup and 0.210 to 0.266 ns for hold at the slow corner; the shorter clock
+tree leaves the derates less to take). The resets' setup constraints are
+raised by 0.110 to 0.122 ns at the slow corner.
 
 ``make liberty-check`` holds a stepping's timing models against its own
 layout (``make liberty-check-125`` for the second stepping). A wrapper
@@ -296,10 +355,10 @@ are bounded inside the block with the clock latency left out, which no check
 arc of a model can express. Their setup constraints carry the derates' share
 like every other input's, but no check holds them.
 
-The views written by this flow from the release 1.1 databases pass the check
-in both steppings (``make liberty-check`` and ``make liberty-check-125``),
-with all 278 port checks within 10 ps. Model slack minus block slack, the same
-in both steppings to 0.1 ps:
+The views of the release 1.2 candidate build pass the check in all three
+grades (``make liberty-check``, ``make liberty-check-125`` and ``make
+liberty-check-150``), with all 278 port checks within 10 ps. Model slack
+minus block slack, the same in the three grades to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -309,18 +368,19 @@ in both steppings to 0.1 ps:
      - model slack minus block slack
    * - 75 outputs
      - setup, slow corner
-     - -0.1 to +0.5 ps
+     - -0.1 to +0.6 ps
    * - 75 outputs
      - hold, fast corner
-     - -0.1 to +0.8 ps
+     - +0.5 to +0.8 ps
    * - 64 inputs
      - setup, slow corner
-     - -4.6 to +0.1 ps
+     - -4.1 to +0.1 ps
    * - 64 inputs
      - hold, fast corner
-     - -0.1 to +3.0 ps
+     - -0.1 to +2.5 ps
 
 The largest differences are at ``ingress_data[43]`` and ``[45]``, the two
 timed inputs with the slowest driver slew. At ``ingress_data[43]`` the model reads
-hold at the fast corner 3.0 ps better than the block (0.2326 against
-0.2296 ns) and setup at the slow corner 4.6 ps worse.
+hold at the fast corner 2.5 ps better than the block (0.2860 against
+0.2835 ns) and setup at the slow corner 4.1 ps worse (2.1394 against
+2.1435 ns). At release 1.1 the differences were within -4.6 and +3.0 ps.

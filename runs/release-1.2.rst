@@ -395,6 +395,137 @@ passed::
     PASS  slack        57 of 57 items passed, 203 s
     figures: period_ns=6.667 setup_slack_ns=0.011439 hold_slack_ns=0.056571
 
+Candidate build
+~~~~~~~~~~~~~~~
+
+A clean clone of commit 85d1ba3, with an empty build folder, ran ``make
+signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from 00:31 to 03:54 (3 h 23 min,
+with other runs beside it for the first two hours). The flow took 71 minutes
+from the RTL (detailed route 2,243 s, post-route 922 s), and the 125 MHz and
+150 MHz rounds 212 s and 695 s. Its base DEF is byte for byte that of the
+fix-verification copy above, so the flow repeats at 8 threads. The clone lay
+outside the project's own folder, so sign-off compared no lock (``lock`` not
+applicable); the clones and worktrees beside it compare the lock and pass.
+
+The run ended in ``make signoff failed: compare-views-150 signoff-fofb_125
+verdict-fofb_125``. Every other own check passed with its failing case,
+among them ``memory-leads``, ``gate-enables`` at 6.667 ns, ``liberty-check``
+on the views of all three grades (278 of 278 port checks within 0.010 ns
+each), ``check-eco-size-150`` (1 of 71,029 instances: one buffer resized and
+moved) and ``compare-views-125``. Sign-off gave::
+
+    SIGNOFF PASS fofb: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS fofb_150: 30 passed; not applicable: lock, levels, faults, record
+
+``fofb_150``'s worst setup path runs from ``cfg_address[0]`` to
+``control_rdata[0]`` (+0.011 ns), a configuration read; its worst memory read
+capture has +0.111 ns in the flow's timer.
+
+Two faults of the project's own making stopped the rest.
+
+- **Memory.** The three sign-off runs started side by side, four jobs each,
+  as ``make signoff`` had them. With the DRC decks of all three levels
+  running, the machine's 47 GB ran out, and the kernel killed the
+  ``fofb_125`` run's main process at 6.9 GB; its log ends without a verdict.
+  A sign-off run of ``fofb_125`` started by hand on another build beside it
+  was killed the same way 24 minutes earlier. ``make signoff`` now runs at
+  most two sign-off runs at a time (``SIGNOFF_PARALLEL``, commit 1285122).
+- **Views comparison.** The 150 MHz round is the first to change a cell. Its
+  views differ from the base's in the timing tables, as expected, and in
+  three other entries, which the comparison refused: the models' area
+  (4,201,952.5 um2 in the base, 4,202,119.5 in the ECO), the note that
+  ``flow/model_derates.py`` writes with the range of its offsets, and
+  ``ingress_data[45]``'s input capacitance in the fast model (0.0751 against
+  0.0750 pF). The cells' Liberty areas summed in double precision are
+  4,203,294.5 um2 on both databases: the ECO swaps one buf_1 for a buf_2 and
+  the fill around it gives back the same width. The model's area is a
+  single-precision sum in instance order, so it moves by its rounding. The
+  comparison now holds the area to 1e-4 of itself, and lets the port
+  capacitance and the note follow a non-empty change list, as the tables do
+  (commit 1285122). On this build it then gives ``VIEWS MATCH CHANGE LIST``
+  for both grades, and its new failing case, the slow model's area raised
+  by 1%, is rejected on both.
+
+Sign-off of ``fofb_125`` then ran alone on the same build and the same
+clone (``signoff run signoff/fofb_125.toml -j 8 --record``)::
+
+    SIGNOFF PASS fofb_125: 30 passed; not applicable: lock, levels, faults, record
+
+Figures of the candidate build against release 1.1 (sign-off unless named;
+tree, insertion and memory figures from the flow's reports on the same
+build, ``make release-tables`` in ``runs/release-1.2-after.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - candidate build
+   * - ``clk_core`` levels, cells, sinks
+     - 30, 3,449, 9,281
+     - 15, 2,910, 9,281
+   * - ``clk_core`` clock wire
+     - 433,557 um
+     - 420,398 um
+   * - insertion over registers, slow, flow extraction (min, mean, max)
+     - 3.693, 3.980, 4.386 ns
+     - 1.779, 2.308, 2.509 ns
+   * - insertion over registers, fast (min, mean, max)
+     - 1.627, 1.747, 1.920 ns
+     - 0.846, 1.080, 1.181 ns
+   * - spread over ``clk_core`` registers, slow (bound 0.8 ns); ``clk_scan`` in shift (bound 1.2 ns)
+     - 0.693 ns; 0.925 ns
+     - 0.730 ns; 0.730 ns
+   * - 512-word read-capture slack on the base at 6.667 ns, flow timer (margin 0.02 ns)
+     - -0.075 to +0.013 ns
+     - +0.111 to +0.203 ns
+   * - the same on ``fofb_125`` at 8.0 ns and on ``fofb_150`` at 6.667 ns
+     - +1.258 to +1.346 ns at 8.0 ns; not built
+     - +1.444 to +1.536 ns; +0.111 to +0.203 ns
+   * - power at 120 MHz: total, flip-flops, clock tree, other logic, memories
+     - 24.81, 10.66, 9.20, 4.32, 0.63 mW
+     - 23.40, 10.69, 7.83, 4.26, 0.63 mW
+   * - power at 125 MHz, total
+     - 25.87 mW
+     - 24.40 mW (flip-flops 11.16, clock tree 8.15, other logic 4.44, memories 0.65)
+   * - power at 150 MHz: total, flip-flops, clock tree, other logic, memories
+     - not built
+     - 29.23, 13.37, 9.75, 5.33, 0.78 mW
+   * - logic cells (sign-off synthesis), flip-flops
+     - 53,171, 9,325
+     - 53,162, 9,325
+   * - setup: base at 8.333 ns, ``fofb_125`` at 8.0 ns, ``fofb_150`` at 6.667 ns
+     - +1.339, +1.006 ns, not built
+     - +1.656, +1.323, +0.011 ns
+   * - hold, worst over modes and corners (every level)
+     - +0.023 ns
+     - +0.057 ns (fast corner, all three modes)
+   * - IR drop: base, ``fofb_125``, ``fofb_150``
+     - 0.058%, 0.061%
+     - 0.092%, 0.096%, 0.115%
+   * - instances changed by the ECO rounds (limit 4%)
+     - 0 (125 MHz)
+     - 0 (125 MHz), 1 of 71,029 (150 MHz: one buf_1 resized to buf_2 and moved)
+   * - loop, last beat accepted to last setpoint
+     - 149 cycles
+     - 149 cycles
+   * - die, utilization routed
+     - 3,980 x 1,137 um, 54.9%
+     - 3,980 x 1,137 um (4,525,260 um2), 54.4%
+   * - worst gate enable at 6.667 ns after the tree (``make gate-enables``)
+     - not measured at 6.667 ns
+     - +0.804 ns (golden's pin gate)
+
+Release 1.1's figures are from its release run and from the copies of its
+build (Insertion delays and Memory read captures, above).
+
+Pictures of the candidate build, drawn by ``make pictures`` from its routed
+base and copied by ``make update-pictures``: the layout and the ``clk_core``
+tree in the README, and the placement density here.
+
+.. image:: images/release-1.2-density.png
+   :alt: standard-cell density of the release 1.2 candidate build over the 1.1 outline
+
 Open
 ~~~~
 
@@ -404,8 +535,23 @@ the margin rests on the base's post-route round, because the 125 MHz round
 of 1.1 changed nothing. ``memory-leads`` is part of ``make signoff``;
 ``period-report`` is a report only.
 
-Whole sign-off runs of all three levels on the present flow, the release
-bars and the uninterrupted ``make signoff`` from a clean checkout have not
-run. The tree has 2,910 cells against the aim of 1,700, most of them in the
-tree builder's local trees (levels 10 to 13), and takes 7.8 mW against the
-aim of 6 mW.
+The candidate build's flow is that of commit 1285122 too: the commits after
+85d1ba3 change ``make signoff``'s scheduling, the views comparison and its
+failing cases, and no stage's input. Still to run for the release: one
+uninterrupted ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of the release commit, made inside the project's folder so
+that sign-off compares the lock, and then ``--release`` on all three levels.
+With two sign-off runs at a time, that run should take about 3.5 hours.
+
+Aims missed, with the best figures so far:
+
+- tree cells: 2,910 against the aim of 1,700. ``make tree-floor`` sets
+  the cells below the 144 gates (2,569) against the fewest that the
+  fanout limit of 8 allows for the same sinks (1,218): with every gated
+  subtree at that floor, and the trunk, taps, memory buffers, free
+  registers' trees and gates as they are, the tree would have 1,559
+  cells. Below the gates the tree builder gives one cell for every
+  3.5 gated flip-flops, in clusters of at most 60 um; wider clusters
+  (100 um) cut the cells to 2,480 on estimated wires, but its first buffers
+  then drove 16 to 32 loads after routing (Routes of the planned tree).
+- clock-tree power at 120 MHz: 7.8 mW against the aim of 6 mW.

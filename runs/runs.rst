@@ -7,9 +7,10 @@ the worst hold slack at the fast corner, unrepaired before the tree. Overflow
 is the placer's estimate of overflowed routing tiles. Area is standard cells
 and macros.
 
-``runs/signoff.csv`` holds the main figures of the last sign-off runs of both
-levels and is written by ``signoff run signoff/fofb.toml --record`` and
-``signoff run signoff/fofb_125.toml --record``.
+``runs/signoff.csv`` holds the main figures of the last sign-off runs of the
+three levels and is written by ``signoff run signoff/fofb.toml --record``,
+``signoff run signoff/fofb_125.toml --record`` and ``signoff run
+signoff/fofb_150.toml --record``.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,26 @@ levels and is written by ``signoff run signoff/fofb.toml --record`` and
      - 0 (sign-off drc)
      - 2,361,315
      - `Release 1.1`_
+   * - release 1.2, development route (base)
+     - 2
+     - GDS, sign-off (base whole; ``fofb_150`` slack only)
+     - +1.653 (sign-off); -0.013 at 6.667 ns before the corner-scaled extraction, +0.011 after
+     - 0 at 8.333 ns
+     - +0.057 (fast)
+     - 0
+     - 0 (sign-off drc, base)
+     - 2,341,730
+     - `Release 1.2`_
+   * - release 1.2, candidate build (three levels)
+     - 2
+     - GDS, sign-off
+     - +1.656 (sign-off); +1.323 at 8.0 ns; +0.011 at 6.667 ns
+     - 0
+     - +0.057 (func, shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,341,752
+     - `Release 1.2`_
 
 .. include:: trial-synthesis.rst
 

@@ -17,10 +17,11 @@ in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 third grade, 150 MHz (`fofb_150`), is closed by a timing ECO on the same
 base.
 
-![routed layout of the release 1.2 development route](doc/images/fofb_routed.png)
+![routed layout of the release 1.2 candidate build](doc/images/fofb_routed.png)
 
 The picture is drawn by `make pictures` from the routed base's DEF and copied
-here by `make update-pictures`. It is the release 1.2 development route on the
+here by `make update-pictures`. It is the release 1.2 candidate build (a clean
+clone of commit 85d1ba3) on the
 3,980 x 1,137 um outline of 1.1. It shows the standard cells, the signal
 wiring on Metal2 to Metal5, the nine memories by role and the signal pins,
 without the Metal5 and TopMetal1 supply straps.
@@ -46,12 +47,21 @@ centre, a binary tree of equal branches to 16 taps, gates hung at the level
 that matches their own subtrees, and memory clocks from the quarter-point
 branches. The RTL (freeze cec42ed), bench, model, ports, pin positions,
 memories, outline and grid are those of 1.1. Repair targets are 6.667 ns at
-every stage. The development route of the working tree, from the RTL on 8
-threads (run record Release 1.2), against the release 1.1 route:
+every stage.
 
-![clk_core tree of the release 1.2 development route](doc/images/clock_tree.png)
+![clk_core tree of the release 1.2 candidate build](doc/images/clock_tree.png)
 
-| figure | release 1.1 | release 1.2 development route |
+The candidate build is a clean clone of commit 85d1ba3 that ran `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder (run record
+Release 1.2, Candidate build). All three levels give SIGNOFF PASS in whole
+runs on it: the base and `fofb_150` in that run, and `fofb_125` in a run of its
+own on the same build after the machine ran out of memory with three
+sign-off runs side by side. That run also failed `compare-views-150`, on the
+model's area, which moves by the rounding of a single-precision sum when one
+cell changes. Commit 1285122 runs two sign-off runs at a time and fixes the
+comparison; it changes no stage of the flow. Against release 1.1:
+
+| figure | release 1.1 | release 1.2 candidate build |
 |---|---|---|
 | `clk_core` levels, port to deepest register | 30 | 15 |
 | `clk_core` tree cells, gates and multiplexer included (aim 1,700) | 3,449 | 2,910 |
@@ -59,32 +69,36 @@ threads (run record Release 1.2), against the release 1.1 route:
 | insertion over registers, slow (min, mean, max; aim 3.0 ns max), `make clock-report` on the flow's extraction | 3.69, 3.98, 4.39 ns | 1.78, 2.31, 2.51 ns |
 | mean insertion, fast | 1.75 ns | 1.08 ns |
 | spread over `clk_core` registers, slow (bound 0.8 ns) | 0.69 ns | 0.73 ns |
-| 512-word read-capture slack at 6.667 ns on the base, flow timer (margin 0.02 ns) | -0.075 to +0.013 ns | +0.116 to +0.203 ns |
-| instances changed by the 125 MHz and 150 MHz rounds | 0, (not built) | 0, 0 |
+| 512-word read-capture slack at 6.667 ns on the base, flow timer (margin 0.02 ns) | -0.075 to +0.013 ns | +0.111 to +0.203 ns |
 | power at 120 MHz, sign-off on the workload: total, clock tree (aims 24.8 and 6 mW) | 24.8, 9.2 mW | 23.4, 7.8 mW |
+| power at 125 and 150 MHz | 25.9 mW, not built | 24.4 mW, 29.2 mW |
+| setup in sign-off: 120 MHz base at 8.333 ns, 125 MHz at 8.0 ns, 150 MHz at 6.667 ns | +1.339, +1.006 ns, not built | +1.656, +1.323, +0.011 ns |
+| hold, worst over modes and corners | +0.023 ns | +0.057 ns |
+| IR drop at 120, 125, 150 MHz | 0.058%, 0.061% | 0.092%, 0.096%, 0.115% |
+| instances changed by the 125 MHz and 150 MHz rounds (limit 4%) | 0, not built | 0, 1 of 71,029 |
+| loop | 149 cycles | 149 cycles |
 
-`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` ran on the development
-build of commit 9bf0078. Every own check passed, among them the memory-lead
-report, the Liberty check of all three grades and the gate enables at
-6.667 ns, except the clock report's failing case: with the slow tree's own
-trunk, taking out its two delay cells no longer unbalanced it, so the case now
-adds four delay cells instead and is rejected (commit 3fa0ab2). In sign-off,
-the base gave SIGNOFF PASS in its whole run (30 checks; setup +1.653 ns at
-8.333 ns, hold +0.057 ns, IR drop 0.092%), and `fofb_150` missed setup by
-0.013 ns on one gate enable
-(`cfg_address[12]` to the golden memory's pin gate), where the 150 MHz round
-had read the base met on the flow's nominal wires. The post-route stage and
-the ECO rounds now read the extraction at sign-off's corner scales (commit
-2280b33). On a rebuild of the base's post-route stage and both rounds with
-that change, the 150 MHz round resized one buffer and sign-off's slack check
-of `fofb_150` passed at +0.011 ns, hold +0.057 ns.
+Every own check of that run passed with its failing case except
+`compare-views-150`, among them the memory-lead report, the Liberty check of
+all three grades (278 of 278 port checks within 10 ps), the gate enables at
+6.667 ns (worst +0.804 ns), the clock report's spread bounds in every mode and
+corner, and the ECO size check of both rounds. The fixed comparison, run with
+its script on the same build, matches the change list on both grades and
+rejects its new failing case, a model area 1% larger, on both.
 
-Still open for release 1.2: whole sign-off runs of all three levels on the
-present flow, the release bars, and the uninterrupted `make signoff` from a
-clean checkout of a release commit; the aims of 1,700 tree cells (2,910,
-most of them in the tree builder's local trees) and 6 mW of tree power
-(7.8 mW). The limits' die-area goal, the loop (149 cycles), the memory leads
-and the insertion and spread bounds hold on the development route.
+Still open for release 1.2:
+
+- one uninterrupted `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` from a
+  clean checkout of the release commit, then `--release` on all three levels;
+- the aim of 1,700 tree cells (2,910): the cells below the gates
+  (2,569) are about twice the fanout-8 floor for their sinks (1,218,
+  `make tree-floor`), and the tree would have 1,559 cells with every
+  gated subtree at that floor;
+- the aim of 6 mW of tree power (7.8 mW);
+- the README targets table below is still release 1.1's.
+
+The limits' die-area goal, the loop, hold, IR, the memory leads and the
+insertion and spread bounds hold on the candidate build.
 
 ## Targets
 
@@ -197,6 +211,9 @@ not committed; the integration notes describe them.
 | 125 MHz views against the 120 MHz views | `make compare-views` | | equal apart from dates, as the empty change list says; `fofb_func.sdc` differs in the period and budgets |
 | ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 72,486 instances against the 4% limit (`make check-eco-size`), release 1.1 |
 | signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.1 |
+| 150 MHz views, the same set | `make views-150` | `build/fofb_150/views` | read back and held against the layout by the Liberty check on the release 1.2 candidate build; not yet released |
+| 150 MHz views against the base's at 6.667 ns | `make compare-views-150` | | differ as the change list says: one buffer, its nets' parasitics and the timing tables |
+| 150 MHz change list and database | `make eco` | `build/fofb_150/eco_changes.txt`, `build/fofb_150/final.odb` | 1 of 71,029 instances (`make check-eco-size-150`); SIGNOFF PASS in a whole run on the candidate build |
 
 ## RTL freeze
 
@@ -247,23 +264,27 @@ the three modes and the 6.667 ns target report; and `signoff run --early` on the
 placed database. It takes about 12 minutes on 8 threads.
 
 `make signoff` builds the 120 MHz base from the RTL to GDS and the 125 MHz
-ECO on its routed database, writes the pin orders and hand-off views of both,
-runs every own check (scan shift through all nine chains, four-state
-simulation, floorplan and utilization on the placed and routed databases,
-clock tree targets, memory clocks above every clock gate, setup at every
-gate's enable at 8.0 ns, the arithmetic comparison, TopMetal2, feed points,
-the views read back and compared between the levels, the ECO's instance
-count), each with its failing case,
-and the sign-off command on both levels side by side. It fails if any own
-check fails or if either level's verdict is not SIGNOFF PASS.
-`SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` is passed to both
-sign-off runs; the command refuses the two together. From a clean checkout on
-8 threads the base flow takes about 70 minutes and the ECO about 3, and the
-two sign-off runs, with the own checks beside them, about 65
-minutes, most of it DRC (release 1.1: 2 h 20 min in all; release 1.0: 2 h 26
-min). `make views` and `make views-125` write the hand-off
-views (GDS, LEF, Liberty at three corners, netlist, SPEF and the mode
-constraints) into `build/fofb/views` and `build/fofb_125/views`.
+and 150 MHz ECO levels on its routed database, writes the pin orders and
+hand-off views of all three, runs every own check (scan shift through all nine
+chains, four-state simulation, floorplan and utilization on the placed and
+routed databases, clock tree targets, memory clocks above every clock gate,
+the memory read leads at 6.667 ns, setup at every gate's enable at 6.667 ns,
+the arithmetic comparison, TopMetal2, feed points, the views read back and
+compared between the levels, the Liberty check of each grade, the ECO rounds'
+instance counts), each with its failing case, and the sign-off command on the
+three levels, at most two at a time (`SIGNOFF_PARALLEL`), since three side by
+side ran out of the machine's 47 GB. It fails if any own check fails or if any
+level's verdict is not SIGNOFF PASS. `SIGNOFF_ARGS=--record` or
+`SIGNOFF_ARGS=--release` is passed to every sign-off run; the command refuses
+the two together. Sign-off compares the lock only where it finds one beside
+the checkout; a clone elsewhere reports `lock` as not applicable. On the release 1.2 candidate build on 8 threads the flow took 71
+minutes from the RTL and the two ECO rounds 4 and 12 minutes, with other runs
+beside them; the sign-off run of `fofb_125` took 1 h 36 min alone at 8 jobs, most
+of it DRC
+(release 1.1, two levels: 2 h 20 min in all; release 1.0: 2 h 26 min).
+`make views`, `make views-125` and `make views-150` write the hand-off views
+(GDS, LEF, Liberty at three corners, netlist, SPEF and the mode constraints)
+into `build/fofb/views`, `build/fofb_125/views` and `build/fofb_150/views`.
 Single stages are `make synth`, `floorplan`, `scan`, `pdn`, `place`, `tree`, `cts`,
 `test-hold`, `groute`, `droute`, `postroute`, `final` and `eco`; `BUILD`
 (default `build/fofb`), `NUM_THREADS` (4) and `LANES` (2) can be set on the
