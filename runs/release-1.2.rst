@@ -451,6 +451,25 @@ clone (``signoff run signoff/fofb_125.toml -j 8 --record``)::
 
     SIGNOFF PASS fofb_125: 30 passed; not applicable: lock, levels, faults, record
 
+It took 1 h 36 min at 8 jobs, with the flow of another build beside it.
+
+With the record of these runs committed (ae38a29), sign-off ran under the
+release bars on the same build, from a worktree of that commit inside the
+project's folder, so that the lock was compared, each level into a folder of
+its own (``signoff run signoff/LEVEL.toml -j 4 --release``), two at a time::
+
+    SIGNOFF PASS fofb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS fofb_150: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fofb_125: 32 passed; not applicable: levels, faults
+
+``lock`` and ``record`` passed on every level (``record`` at 19 of 19 items
+each). Under the release bars sign-off left out the kit's extra DRC
+rules, as it does for a release of over 10,000 cells; the ``--record`` runs above ran them and passed. The base
+and ``fofb_150`` took 46 and 47 minutes side by side, and ``fofb_125`` 45
+minutes after them. Commit ae38a29 is not
+the release commit: it differs from 1285122, which has the flow of the
+release, only in README, ``doc/`` and ``runs/``.
+
 Figures of the candidate build against release 1.1 (sign-off unless named;
 tree, insertion and memory figures from the flow's reports on the same
 build, ``make release-tables`` in ``runs/release-1.2-after.txt``):
@@ -537,7 +556,13 @@ of 1.1 changed nothing. ``memory-leads`` is part of ``make signoff``;
 
 The candidate build's flow is that of commit 1285122 too: the commits after
 85d1ba3 change ``make signoff``'s scheduling, the views comparison and its
-failing cases, and no stage's input. Still to run for the release: one
+failing cases, and no stage's input. A clean clone of 1285122 inside the
+project's folder started ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record``
+at 04:04. Its flow (81 minutes, with a sign-off run beside it) and its 125 MHz
+round gave DEF files byte for byte equal to the candidate build's. It was
+stopped at 05:40, during the 150 MHz round, to free the machine for the runs
+under the release bars, since its sign-off runs could not have ended in the
+time left. Still to run for the release: one
 uninterrupted ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a
 clean checkout of the release commit, made inside the project's folder so
 that sign-off compares the lock, and then ``--release`` on all three levels.

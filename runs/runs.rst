@@ -177,7 +177,7 @@ signoff/fofb_150.toml --record``.
      - `Release 1.2`_
    * - release 1.2, candidate build (three levels)
      - 2
-     - GDS, sign-off
+     - GDS, sign-off (whole runs and release bars)
      - +1.656 (sign-off); +1.323 at 8.0 ns; +0.011 at 6.667 ns
      - 0
      - +0.057 (func, shift and capture, fast)

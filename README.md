@@ -86,10 +86,17 @@ corner, and the ECO size check of both rounds. The fixed comparison, run with
 its script on the same build, matches the change list on both grades and
 rejects its new failing case, a model area 1% larger, on both.
 
+With the record of these runs committed (ae38a29, which differs from 1285122
+only in README, `doc/` and `runs/`), sign-off under the release bars on the
+same build gave SIGNOFF PASS on all three levels (31, 32 and 32 checks passed), with the lock compared and the
+record check at 19 of 19 items on each.
+
 Still open for release 1.2:
 
 - one uninterrupted `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` from a
-  clean checkout of the release commit, then `--release` on all three levels;
+  clean checkout of the release commit, inside the project's folder so that
+  sign-off compares the lock, then `--release` on all three levels of that
+  build;
 - the aim of 1,700 tree cells (2,910): the cells below the gates
   (2,569) are about twice the fanout-8 floor for their sinks (1,218,
   `make tree-floor`), and the tree would have 1,559 cells with every
