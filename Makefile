@@ -180,8 +180,14 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/fofb.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/function
 
+# Every level's constraints are held to its limits on the placed base, which
+# carries the ports, cells and scan chains that the ECO rounds keep.
 signoff-early: $(BUILD)/place.odb
-	signoff run signoff/fofb.toml -j $(NUM_THREADS) --early $(BUILD)/place.odb --out build/signoff/early
+	@failed=""; for level in $(signoff_levels); do \
+	  signoff run signoff/$$level.toml -j $(NUM_THREADS) --early $(BUILD)/place.odb --out build/signoff/early/$$level \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-early failed:$$failed"; exit 1; fi
 
 ci: signoff-function check-four-state test-check-four-state compare-arithmetic test-compare-arithmetic place check-floorplan test-check-floorplan check-modes target-report signoff-early
 

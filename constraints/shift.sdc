@@ -40,9 +40,12 @@ set_output_delay {*}$scan_outside -max [expr {0.40 * $scan_period}] $outputs
 set_output_delay {*}$scan_outside -min 0.0 $outputs
 
 # resets
-# In test mode the reset pins bypass the synchronizers and clear the registers
-# directly. They stay asynchronous, so they are bounded to half a scan period
-# and have no removal check; the zero input delay only gives the bound a start.
+# In test mode rst_core_n bypasses its synchronizer and clears the core
+# registers directly. rst_slow_n clears no register there: with rst_core_n it
+# only stops the FIFO, through the two-stage run synchronizers that clk_scan
+# clocks in test mode. Patterns hold both pins high through shift and capture,
+# so the pins are bounded to half a scan period and have no hold or removal
+# check; the zero input delay only gives the bound a start.
 set reset_pins [get_ports {rst_core_n rst_slow_n}]
 set_input_delay {*}$scan_outside 0.0 $reset_pins
 set_max_delay -ignore_clock_latency -from $reset_pins [expr {0.5 * $scan_period}]

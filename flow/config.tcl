@@ -44,8 +44,8 @@ proc corner_libs {corner} {
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 set clk_core_period [expr {[info exists ::env(CLK_CORE_PERIOD)] ? $::env(CLK_CORE_PERIOD) : 8.333}]
 
-# Logic is mapped for 7.0 ns, the placed target of every path but the memory
-# reads, so that the 125 MHz ECO has little left to repair.
+# ABC maps the logic for 7.0 ns, ahead of the base's period, so that the
+# repair to 6.667 ns after placement has little left to do.
 set synth_delay_target 7.0
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set synth_dont_use [concat $dont_use {
@@ -102,8 +102,9 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # clock tree
 # The trunk and branches are routed at twice the width and spacing. They are
 # estimated with Metal5's resistance and the extracted capacitance (global
-# route), and repeated every 500 um, the span whose far-end slew stays near
-# 150 ps at the slow corner with a buf_16 driver (flow manual, Clock tree).
+# route), and repeated at most every 1,000 um, where the far end of a span
+# sees about 0.2 ns of slew at the slow corner with a buf_16 driver (flow
+# manual, Clock tree).
 set clock_trunk_layers {Metal2 Metal3 Metal4 Metal5}
 set clock_wire_resistance 6.84e-04
 set clock_repeater_spacing 1000.0

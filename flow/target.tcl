@@ -1,7 +1,7 @@
 source flow/open.tcl
 read_db $build/place.odb
 
-# the placed design at the tighter period that the 125 MHz ECO needs
+# the placed design at the period of the 150 MHz ECO (TARGET_PERIOD)
 set clk_core_period $::env(TARGET_PERIOD)
 read_constraints constraints/func.sdc
 set_wire_parasitics

@@ -107,8 +107,8 @@ reason = "test_mode selects the raw core reset pin for every core register; scan
 # fields that the beat and word formats leave unused
 [[allow]]
 what = "unread_input"
-names = ["ingress_data"]
-reason = "bits that the beat formats mark as ignored (61:56, 39:32 of BPM beats; 61:46, 31:16 of configuration beats) feed nothing"
+names = ["ingress_data[50]", "ingress_data[51]", "ingress_data[52]", "ingress_data[53]", "ingress_data[54]", "ingress_data[55]", "ingress_data[56]", "ingress_data[57]", "ingress_data[58]", "ingress_data[59]", "ingress_data[60]", "ingress_data[61]"]
+reason = "bits 61:50 are ignored in every beat format (BPM beats 61:56 and status bits 7:2; configuration beats 61:46), so the ingress reads none of them"
 
 [[allow]]
 what = "constant_output"
