@@ -130,7 +130,9 @@ sg13g2_buf_4 and every output to load 10 fF.
 
 ``clk_core`` and ``clk_slow`` are asynchronous. ``rst_core_n`` and
 ``rst_slow_n`` are asynchronous, active low and synchronized inside, and each
-must stay low for at least 200 ns with both clocks running.
+must stay low for at least 200 ns. Both clocks must run while either reset is
+low and for three cycles of each clock after it rises, and either clock may
+stop at any other time.
 
 With these budgets the block leaves the following worst slack at its ports,
 timed on its own layout with propagated clocks (setup at the slow corner, hold
@@ -201,8 +203,9 @@ Test
 Full scan has nine chains. ``scan_in[0]`` to ``[7]`` and ``scan_out[0]`` to
 ``[7]`` belong to the core domain, ``scan_in[8]`` and ``scan_out[8]`` to the
 slow domain. ``test_mode`` is held at 1 for the whole test, ``scan_en`` is 1
-to shift and 0 for the capture cycle, and ``clk_scan`` clocks both. The
-memories' BIST inputs are tied inactive.
+to shift and 0 for the capture cycle, and ``clk_scan`` clocks both. Both
+reset pins are held high through shift and capture. The memories' BIST inputs
+are tied inactive.
 
 Second stepping at 125 MHz
 --------------------------

@@ -133,7 +133,8 @@ withdraws it (see `Resets`_).
      - chain outputs
 
 In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
-ignored. Both clocks must run while either reset is asserted.
+ignored. Both clocks must run through a reset and its release, as given in
+`Resets`_, and either clock may stop at any other time.
 
 Word formats
 ------------
@@ -315,8 +316,9 @@ pass of a window reads I from the previous window's word and writes the new
 word with :math:`W' = u`. Later passes read and write the window's own word.
 
 When the 40th pass of a window has written its state, and ``SLOW_ENABLE`` is
-set, the projection of that window starts. It computes, for plane p and slow
-index j (0 to 47),
+set, the projection of that window starts. ``SLOW_ENABLE`` is sampled only at
+that point, and clearing it does not stop a running projection. It computes,
+for plane p and slow index j (0 to 47),
 
 .. math::
 
@@ -325,6 +327,11 @@ index j (0 to 47),
 where W is the window sum as stored and P the projection coefficient; the sum is
 exact. The increments are sent on the slow port as slow correctors 48p + j, in
 the order 0 to 95. The factor 1/40 of the average is folded into P.
+
+A projection reads the window sums one a cycle, 32 for each increment, and
+only between passes. With no pass running and ``slow_ready`` high its last
+increment is sent about 3,100 cycles after the window ends, and passes
+lengthen that time.
 
 If a window ends while the projection of the previous one is still running, the
 running projection is abandoned (also when ``SLOW_ENABLE`` is clear), the increments that it has not yet handed to
@@ -337,17 +344,25 @@ Timing of the stream
 The matrix engine takes a BPM beat in a slot, and slots are at least 64/LANES
 cycles apart. ``ingress_ready`` is high in a cycle only when the engine can
 start a beat in the next cycle, and only while no configuration beat, frame
-hold or reset is pending, so an accepted BPM beat never waits in a buffer. With
-the stream always valid, BPM beats are accepted every 64/LANES cycles (16 at
-four lanes). A configuration beat holds ``ingress_ready`` low until it has been
-executed; a write between frames takes a few cycles.
+hold or reset is pending, so an accepted BPM beat never waits in a buffer.
+Used beats take one slot each. A beat that is discarded, or dropped without
+closing a frame, takes none, and the next beat can be accepted two cycles
+after it. With the stream always valid, used beats are accepted every 64/LANES
+cycles (16 at four lanes). A configuration beat holds ``ingress_ready`` low
+until it has been executed. Between frames a write takes two cycles, and the
+response to a read is offered at most 12 cycles after the read is accepted
+when no word waits on the fast port.
 
 After a frame closes, ``ingress_ready`` stays low until the pass has written
-its last state word (about 150 cycles at four lanes). With ``fast_ready`` high,
-the last setpoint of a pass is presented at most 161 cycles after the cycle in
-which the beat that closed the frame was accepted, at four lanes. No accepted
-BPM beat waits for a slot, except the beat with a repeated index that opens the
-next frame, which waits for the pass of the frame that it closed.
+its last state word (about 150 cycles). With ``fast_ready`` high, the last
+setpoint of a pass is presented at most 161 cycles after the cycle in which
+the beat that closed the frame was accepted, at every lane count. With
+``FAST_ENABLE`` clear no pass runs, and the next beat is accepted at most
+64/LANES + 11 cycles after the cycle in which the beat that closed the frame
+was accepted, or 2 x 64/LANES + 11 cycles when that beat opens the next frame.
+No accepted BPM beat waits for a slot, except the beat with a repeated index
+that opens the next frame, which waits for the pass of the frame that it
+closed.
 
 A configuration beat is executed once the matrix engine has no beat in flight
 and no pass is running, so every BPM beat and every pass sees exactly the writes
@@ -423,7 +438,8 @@ Registers
 ~~~~~~~~~
 
 Counters are 16 bits, wrap around, are cleared by a core reset and ignore
-writes. Gains reset to 0.
+writes. Gains reset to 0. Register numbers that the table does not list read 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +468,7 @@ writes. Gains reset to 0.
      - ``STATUS``
      - read
      -
-     - bit 0 projection running, bit 1 frame open, bit 2 waiting for the first last flag, bit 3 pass running (always 0 when read, since reads wait for passes)
+     - bit 0 projection running (until its last increment is in the slow egress FIFO), bit 1 frame open, bit 2 waiting for the first last flag, bit 3 pass running (always 0 when read, since reads wait for passes)
    * - 0x3C12
      - ``LANES``
      - read
@@ -487,7 +503,7 @@ writes. Gains reset to 0.
      - ``ABANDONED``
      - read
      - 0
-     - increments not sent because a projection was abandoned
+     - increments that an abandoned projection had not handed to the slow egress FIFO
    * - 0x3C19
      - ``SAMPLE``
      - read
@@ -512,15 +528,16 @@ Requests that meet
      - the response follows the setpoints
    * - a window end during a running projection
      - the running projection is abandoned and counted, and the newer window is projected
-   * - a projection and a FIFO stop from either reset
+   * - a FIFO stop from either reset that begins during a projection
      - the projection is abandoned and counted (``ABANDONED``) when the core domain is not itself in reset
 
 Resets
 ------
 
 Each reset pin is active low and may be asserted at any time. It must be held
-low for at least 200 ns (eight periods of ``clk_slow``) with both clocks
-running. Assertion and release both take effect on clock edges of each domain,
+low for at least 200 ns (eight periods of ``clk_slow``). Both clocks must run
+while either reset pin is low and for three cycles of each clock after it
+rises. Assertion and release both take effect on clock edges of each domain,
 two to three cycles after the pin changes, so a transfer that completes in the
 meantime is whole. While ``test_mode`` is 1 the core reset acts directly from
 the pin.
@@ -533,8 +550,9 @@ the pin.
    * - ``rst_core_n``
      - Clears the core domain: frame state, the seen mask and the wait for the first last flag (set), counters, gains and ``CONTROL``, the sample and window counters, any pass, projection and pending setpoints and responses. ``ingress_ready`` and ``fast_valid`` are low from two or three cycles after the pin falls. Marks the history words as cleared. Memories keep their contents, and a write that has reached a memory's pins completes. Also stops the slow egress as ``rst_slow_n`` does.
    * - ``rst_slow_n``
-     - Stops and empties the slow egress FIFO and clears ``slow_valid`` on a ``clk_slow`` edge. The core domain keeps running; a projection in progress is abandoned and its unsent increments counted in ``ABANDONED``, and no projection runs until the next window end.
+     - Stops and empties the slow egress FIFO and clears ``slow_valid`` on a ``clk_slow`` edge. The core domain keeps running. A projection in progress is abandoned, and the increments that it has not handed to the FIFO are counted in ``ABANDONED``. Increments in the FIFO that have not been sent are discarded and not counted. No projection runs until the next window end. A window that ends while the slow egress is stopped is projected, and its increments wait for the stop to end.
 
 An increment is sent once or not at all. ``slow_valid`` falls without a
-transfer only at a stop of the slow egress. After either reset ends, a
-beat offered in the first cycle is accepted in the next slot.
+transfer only at a stop of the slow egress. After a core reset, a beat that is
+waiting when the pin rises is accepted at most four cycles later. A slow reset
+alone does not delay the stream.
