@@ -267,8 +267,11 @@ and mutants; the four-state simulation and its failing case; the comparison of
 the rebuilt multipliers and adder with their release 1.0 copies, cycle by
 cycle, and its failing case on broken copies; the flow through
 placement with the floorplan check and its three failing cases; the timing of
-the three modes and the 6.667 ns target report; and `signoff run --early` on the
-placed database. It takes about 12 minutes on 8 threads.
+the three modes and the 6.667 ns target report; and `signoff run --early` on
+each of the three levels (`fofb` at 8.333 ns, `fofb_125` at 8.0 ns and
+`fofb_150` at 6.667 ns), all on the placed base. It fails when any of these
+fails. On a clean clone of main, `.ci/run` took 20 minutes on 8 threads with
+a flow run at 8 threads beside it; the three early runs took about 75 s each.
 
 `make signoff` builds the 120 MHz base from the RTL to GDS and the 125 MHz
 and 150 MHz ECO levels on its routed database, writes the pin orders and
