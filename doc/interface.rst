@@ -349,8 +349,8 @@ Used beats take one slot each. A beat that is discarded, or dropped without
 closing a frame, takes none, and the next beat can be accepted two cycles
 after it. With the stream always valid, used beats are accepted every 64/LANES
 cycles (16 at four lanes). A configuration beat holds ``ingress_ready`` low
-until it has been executed. Between frames a write takes two cycles, and the
-response to a read is offered at most 12 cycles after the read is accepted
+until it has been executed. Between frames, a write takes two cycles and the
+response to a read is offered at most 12 cycles after the read is accepted,
 when no word waits on the fast port.
 
 After a frame closes, ``ingress_ready`` stays low until the pass has written
