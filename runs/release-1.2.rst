@@ -545,6 +545,49 @@ tree in the README, and the placement density here.
 .. image:: images/release-1.2-density.png
    :alt: standard-cell density of the release 1.2 candidate build over the 1.1 outline
 
+Clean checkout
+~~~~~~~~~~~~~~
+
+A clean clone of commit b4504c1 inside the project's folder, with an empty
+build folder, ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in one
+go from 13:32 to 16:59 (3 h 27 min). b4504c1 has the flow of 1285122 with
+comments changed in the flow settings, the test-mode constraints and the
+125 MHz round, the ingress allowance narrowed to its unread bits, and CI's
+early runs on every level. ``.ci/run`` shared the machine for its first 20
+minutes. The stages took 64 minutes from the RTL (placement 327 s, detailed
+route 1,798 s, post-route 860 s), the 125 MHz round 195 s with no change and
+the 150 MHz round 454 s, with the one change of the candidate build
+(``place17949`` resized from buf_1 to buf_2, and moved). The two waves of
+sign-off took 65 and 64 minutes. The run ended with::
+
+    SIGNOFF PASS fofb: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS fofb_125: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS fofb_150: 31 passed; not applicable: levels, faults, record
+    make signoff: every own check passed and every level gave SIGNOFF PASS
+
+Every own check passed with its failing case, among them ``liberty-check`` on
+all three grades (278 of 278 port checks within 0.010 ns), ``gate-enables``
+(144 gates meet setup at 6.667 ns), ``memory-leads`` and both views
+comparisons. The rows that the run wrote to ``runs/signoff.csv`` are those of
+the candidate build to the last digit, so the file is unchanged, and so are
+the figures of the tables above: setup +1.656, +1.323 and +0.011 ns, hold
++0.057 ns, 23.40, 24.40 and 29.23 mW. ``make pictures`` on this build drew
+the layout, density and clock-tree pictures byte for byte as committed.
+
+On the same build, sign-off under the release bars ran from the clone and
+from a worktree of the same commit, each level into a folder of its own
+(``signoff run signoff/LEVEL.toml -j 4 --release``), at most two at a
+time::
+
+    SIGNOFF PASS fofb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS fofb_125: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fofb_150: 32 passed; not applicable: levels, faults
+
+``lock`` and ``record`` (19 of 19 items) passed on every level. The kit's
+extra DRC rules were left out, as for every release of over 10,000 cells,
+and ran in the ``--record`` runs above. Each level took 35 or 36 minutes;
+the base's run began beside the last ``--record`` run.
+
 Open
 ~~~~
 
@@ -558,15 +601,11 @@ The candidate build's flow is that of commit 1285122 too: the commits after
 85d1ba3 change ``make signoff``'s scheduling, the views comparison and its
 failing cases, and no stage's input. A clean clone of 1285122 inside the
 project's folder started ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record``
-at 04:04. Its flow (81 minutes, with a sign-off run beside it) and its 125 MHz
-round gave DEF files byte for byte equal to the candidate build's. It was
-stopped at 05:40, during the 150 MHz round, to free the machine for the runs
-under the release bars, since its sign-off runs could not have ended in the
-time left. Still to run for the release: one
-uninterrupted ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` from a
-clean checkout of the release commit, made inside the project's folder so
-that sign-off compares the lock, and then ``--release`` on all three levels.
-With two sign-off runs at a time, that run should take about 3.5 hours.
+at 04:04. Its flow and its 125 MHz round gave DEF files byte for byte equal
+to the candidate build's, and it was stopped at 05:40, during the 150 MHz
+round, to free the machine for the runs under the release bars. The
+uninterrupted run from a clean checkout, and the release bars on its build,
+then ran on commit b4504c1 (Clean checkout, above).
 
 Aims missed, with the best figures so far:
 

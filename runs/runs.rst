@@ -185,6 +185,16 @@ signoff/fofb_150.toml --record``.
      - 0 (sign-off drc)
      - 2,341,752
      - `Release 1.2`_
+   * - release 1.2, clean checkout of b4504c1 (three levels)
+     - 2
+     - GDS, sign-off (whole runs and release bars)
+     - +1.656 (sign-off); +1.323 at 8.0 ns; +0.011 at 6.667 ns
+     - 0
+     - +0.057 (func, shift and capture, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 2,341,752
+     - `Release 1.2`_
 
 .. include:: trial-synthesis.rst
 
@@ -207,3 +217,5 @@ signoff/fofb_150.toml --record``.
 .. include:: release-1.1-signoff.rst
 
 .. include:: release-1.2.rst
+
+.. include:: early-levels.rst

@@ -17,16 +17,16 @@ in a strip 3.5 times as long as tall. The first stepping is to be signed off at
 third grade, 150 MHz (`fofb_150`), is closed by a timing ECO on the same
 base.
 
-![routed layout of the release 1.2 candidate build](doc/images/fofb_routed.png)
+![routed layout of release 1.2](doc/images/fofb_routed.png)
 
 The picture is drawn by `make pictures` from the routed base's DEF and copied
-here by `make update-pictures`. It is the release 1.2 candidate build (a clean
-clone of commit 85d1ba3) on the
-3,980 x 1,137 um outline of 1.1. It shows the standard cells, the signal
+here by `make update-pictures`. It is the release 1.2 build on the
+3,980 x 1,137 um outline of 1.1. The clean checkout of b4504c1 drew it byte
+for byte as the candidate build had. It shows the standard cells, the signal
 wiring on Metal2 to Metal5, the nine memories by role and the signal pins,
 without the Metal5 and TopMetal1 supply straps.
 
-Release 1.1 is commit 6226fbf. It recovers area and power from release 1.0
+Release 1.2, commit b4504c1, is described below. Release 1.1 is commit 6226fbf and stays buildable from it. It recovers area and power from release 1.0
 with the function, ports, pin positions, memories, constraints and targets
 kept: 24.8 mW at 120 MHz against 53.7, 53,171 logic cells against 66,892, and
 a 3,980 x 1,137 um outline against 4,109 x 1,174 um. From a clean checkout of
@@ -39,9 +39,10 @@ again and both levels gave SIGNOFF PASS under the release bars. The ECO
 touches no instance of the base, which already meets 8.0 ns. Release 1.0 (commit 84970f6,
 section Release 1.0) stays buildable from its commit.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 adds the 150 MHz grade and rebuilds the base's `clk_core` tree
+Release 1.2 is commit b4504c1. It adds the 150 MHz grade, `fofb_150`, as a
+timing ECO on the routed 120 MHz base, and rebuilds the base's `clk_core` tree
 from the floorplan: a repeated trunk along the middle of the band to the
 centre, a binary tree of equal branches to 16 taps, gates hung at the level
 that matches their own subtrees, and memory clocks from the quarter-point
@@ -49,19 +50,19 @@ branches. The RTL (freeze cec42ed), bench, model, ports, pin positions,
 memories, outline and grid are those of 1.1. Repair targets are 6.667 ns at
 every stage.
 
-![clk_core tree of the release 1.2 candidate build](doc/images/clock_tree.png)
+![clk_core tree of release 1.2](doc/images/clock_tree.png)
 
-The candidate build is a clean clone of commit 85d1ba3 that ran `make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder (run record
-Release 1.2, Candidate build). All three levels give SIGNOFF PASS in whole
-runs on it: the base and `fofb_150` in that run, and `fofb_125` in a run of its
-own on the same build after the machine ran out of memory with three
-sign-off runs side by side. That run also failed `compare-views-150`, on the
-model's area, which moves by the rounding of a single-precision sum when one
-cell changes. Commit 1285122 runs two sign-off runs at a time and fixes the
-comparison; it changes no stage of the flow. Against release 1.1:
+From a clean checkout of b4504c1, `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` rebuilt the three levels from the RTL to GDS in one run
+of 3 h 27 min, passed every own check with its failing case, and gave SIGNOFF
+PASS in whole runs of the 120 MHz base (`signoff/fofb.toml`), the 125 MHz ECO
+(`signoff/fofb_125.toml`) and the 150 MHz ECO (`signoff/fofb_150.toml`). The
+rows that it recorded in `runs/signoff.csv` equal those of the candidate
+build, a clean clone of 85d1ba3 with the same flow, to the last digit.
+Sign-off under the release bars on the same build gave SIGNOFF PASS on all
+three levels (run record Release 1.2, Clean checkout). Against release 1.1:
 
-| figure | release 1.1 | release 1.2 candidate build |
+| figure | release 1.1 | release 1.2 |
 |---|---|---|
 | `clk_core` levels, port to deepest register | 30 | 15 |
 | `clk_core` tree cells, gates and multiplexer included (aim 1,700) | 3,449 | 2,910 |
@@ -78,57 +79,43 @@ comparison; it changes no stage of the flow. Against release 1.1:
 | instances changed by the 125 MHz and 150 MHz rounds (limit 4%) | 0, not built | 0, 1 of 71,029 |
 | loop | 149 cycles | 149 cycles |
 
-Every own check of that run passed with its failing case except
-`compare-views-150`, among them the memory-lead report, the Liberty check of
-all three grades (278 of 278 port checks within 10 ps), the gate enables at
-6.667 ns (worst +0.804 ns), the clock report's spread bounds in every mode and
-corner, and the ECO size check of both rounds. The fixed comparison, run with
-its script on the same build, matches the change list on both grades and
-rejects its new failing case, a model area 1% larger, on both.
+The Liberty check of all three grades passes (278 of 278 port checks within
+10 ps), as do the memory-lead report, the gate enables at 6.667 ns (worst
++0.804 ns), the clock report's spread bounds in every mode and corner, and the
+ECO size check of both rounds. The limits' die-area goal, the loop, hold, IR,
+the memory leads and the insertion and spread bounds hold. Two aims are
+missed:
 
-With the record of these runs committed (ae38a29, which differs from 1285122
-only in README, `doc/` and `runs/`), sign-off under the release bars on the
-same build gave SIGNOFF PASS on all three levels (31, 32 and 32 checks passed), with the lock compared and the
-record check at 19 of 19 items on each.
-
-Still open for release 1.2:
-
-- one uninterrupted `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` from a
-  clean checkout of the release commit, inside the project's folder so that
-  sign-off compares the lock, then `--release` on all three levels of that
-  build;
-- the aim of 1,700 tree cells (2,910): the cells below the gates
-  (2,569) are about twice the fanout-8 floor for their sinks (1,218,
-  `make tree-floor`), and the tree would have 1,559 cells with every
-  gated subtree at that floor;
-- the aim of 6 mW of tree power (7.8 mW);
-- the README targets table below is still release 1.1's.
-
-The limits' die-area goal, the loop, hold, IR, the memory leads and the
-insertion and spread bounds hold on the candidate build.
+- 1,700 tree cells (2,910): the cells below the gates (2,569) are about
+  twice the fanout-8 floor for their sinks (1,218, `make tree-floor`), and
+  the tree would have 1,559 cells with every gated subtree at that floor;
+- 6 mW of tree power (7.8 mW).
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, from the run
-named, recorded in `runs/runs.rst`. The release 1.1 figures come from the
-clean-checkout release run (run record Release 1.1).
+named, recorded in `runs/runs.rst`. The release 1.2 figures come from the
+clean-checkout run of b4504c1 (run record Release 1.2, Clean checkout).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +1.339 ns in sign-off, extracted | release 1.1 |
-| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +1.006 ns in sign-off, extracted; recovery +3.56 ns | release 1.1 |
-| instances touched by the ECO | 4% | 0 of 72,486 | release 1.1 |
-| paths other than memory read captures, placed | 7.0 ns | 0 endpoints over | release 1.1 commit, `make ci` placement |
-| hold, every mode and corner | no violation | worst +0.023 ns (`func`, `shift` and `capture`, fast corner), the same in the ECO | release 1.1 |
+| core clock, setup in `func`, 120 MHz base | 8.333 ns | WNS +1.656 ns in sign-off, extracted | release 1.2 |
+| core clock, setup in `func`, 125 MHz ECO | 8.0 ns | WNS +1.323 ns in sign-off, extracted | release 1.2 |
+| core clock, setup in `func`, 150 MHz ECO | 6.667 ns | WNS +0.011 ns in sign-off, extracted (`cfg_address[0]` to `control_rdata[0]`) | release 1.2 |
+| instances touched by each ECO | 4% | 0 at 125 MHz; 1 of 71,029 at 150 MHz (a buffer resized and moved) | release 1.2 |
+| paths other than memory read captures, placed | 6.667 ns | 0 endpoints over | release 1.2 commit, `make ci` placement |
+| memory read captures at 6.667 ns on the base | margin 0.02 ns | +0.111 to +0.203 ns (512-word), +1.359 and +1.471 ns (history) | release 1.2, `make memory-leads` |
+| hold, every mode and corner | no violation | worst +0.057 ns (`func`, `shift` and `capture`, fast corner), the same at all three levels | release 1.2 |
 | loop, last beat accepted to last setpoint | 161 cycles | 149 cycles | bench `workload` |
 | engine rate, vector cycles x lanes | 5,120 | 2,560 x 2 = 5,120 | bench `workload` |
-| cells | planned logic cells by unit (specification, Planned size); the size check allows 1.5 times the specification's 62,000 | 53,171 logic cells, 9,325 of them flip-flops, at LANES = 2; size check passes | release 1.1, synthesis |
-| utilization at RTL freeze, placed | 52% | 52.2% of the frozen core; 54.9% routed | release 1.1 |
-| outline | 3.5:1 | 3,980 x 1,137 um | release 1.1 |
-| static IR drop per rail | 3% | 0.058% at 24.8 mW (0.061% at 25.9 mW in the ECO), fed at the chip's TopMetal2 strap crossings | release 1.1 |
-| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst clock-pin slew 88 ps of 150 at the typical corner | release 1.1 |
-| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | release 1.1 |
-| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | release 1.1 |
+| cells | planned logic cells by unit (specification, Planned size); the size check allows 1.5 times the specification's 62,000 | 53,162 logic cells, 9,325 of them flip-flops, at LANES = 2; size check passes | release 1.2, synthesis |
+| utilization at RTL freeze, placed | 52% | 52.2% of the frozen core; 54.4% routed | release 1.2 |
+| outline | 3.5:1; die area at most 4,526,000 um2 | 3,980 x 1,137 um (4,525,260 um2) | release 1.2 |
+| static IR drop per rail | 3% | 0.092% at 23.4 mW (0.096% at 24.4 mW at 125 MHz, 0.115% at 29.2 mW at 150 MHz), fed at the chip's TopMetal2 strap crossings | release 1.2 |
+| slew, capacitance, fanout | Liberty's and the constraints' | none over; worst clock slew in sign-off 108 ps | release 1.2 |
+| `clk_core` and `clk_scan` spread over registers | 0.8 ns and 1.2 ns | 0.730 ns and 0.730 ns (`make clock-report`) | release 1.2 |
+| DRC and LVS | clean | clean (kit's deck; macros as black boxes) | release 1.2 |
+| TopMetal2 | nothing drawn | nothing drawn (`make check-tm2`) | release 1.2 |
 
 ## Release 1.1
 
@@ -212,15 +199,13 @@ not committed; the integration notes describe them.
 
 | item | written by | where | state |
 |---|---|---|---|
-| pin order of each edge (north for the BPM aggregator, south for the corrector link block, east, west) | `make pin-orders`, `make update-pin-orders` | `doc/pin_order/*.txt` (committed) | equal to the release build of both levels (sign-off rebuilt check) |
-| 120 MHz views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make views` | `build/fofb/views` | signed off and read back (`make read-views`), release 1.1 |
-| 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off and read back, release 1.1 |
-| 125 MHz views against the 120 MHz views | `make compare-views` | | equal apart from dates, as the empty change list says; `fofb_func.sdc` differs in the period and budgets |
-| ECO change list | `make eco` | `build/fofb_125/eco_changes.txt` | 0 of 72,486 instances against the 4% limit (`make check-eco-size`), release 1.1 |
-| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb` | SIGNOFF PASS under the release bars, release 1.1 |
-| 150 MHz views, the same set | `make views-150` | `build/fofb_150/views` | read back and held against the layout by the Liberty check on the release 1.2 candidate build; not yet released |
-| 150 MHz views against the base's at 6.667 ns | `make compare-views-150` | | differ as the change list says: one buffer, its nets' parasitics and the timing tables |
-| 150 MHz change list and database | `make eco` | `build/fofb_150/eco_changes.txt`, `build/fofb_150/final.odb` | 1 of 71,029 instances (`make check-eco-size-150`); SIGNOFF PASS in a whole run on the candidate build |
+| pin order of each edge (north for the BPM aggregator, south for the corrector link block, east, west) | `make pin-orders`, `make update-pin-orders` | `doc/pin_order/*.txt` (committed) | equal to the release build of all three levels (sign-off rebuilt check) |
+| 120 MHz views: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make views` | `build/fofb/views` | signed off, read back (`make read-views`) and held against the layout (`make liberty-check`), release 1.2 |
+| 125 MHz views, the same set | `make views-125` | `build/fofb_125/views` | signed off, read back and held against the layout, release 1.2 |
+| 150 MHz views, the same set | `make views-150` | `build/fofb_150/views` | signed off, read back and held against the layout, release 1.2 |
+| 125 MHz and 150 MHz views against the base's | `make compare-views-125`, `make compare-views-150` | | as the change lists say: at 125 MHz equal apart from dates, with `fofb_func.sdc` differing in the period and budgets; at 150 MHz one buffer, its nets' parasitics and the timing tables |
+| ECO change lists | `make eco` | `build/fofb_125/eco_changes.txt`, `build/fofb_150/eco_changes.txt` | 0 and 1 of 71,029 instances against the 4% limit (`make check-eco-size-125`, `-150`), release 1.2 |
+| signed-off databases | `make final`, `make eco` | `build/fofb/final.odb`, `build/fofb_125/final.odb`, `build/fofb_150/final.odb` | SIGNOFF PASS in whole runs and under the release bars, release 1.2 |
 
 ## RTL freeze
 
@@ -287,11 +272,12 @@ side ran out of the machine's 47 GB. It fails if any own check fails or if any
 level's verdict is not SIGNOFF PASS. `SIGNOFF_ARGS=--record` or
 `SIGNOFF_ARGS=--release` is passed to every sign-off run; the command refuses
 the two together. Sign-off compares the lock only where it finds one beside
-the checkout; a clone elsewhere reports `lock` as not applicable. On the release 1.2 candidate build on 8 threads the flow took 71
-minutes from the RTL and the two ECO rounds 4 and 12 minutes, with other runs
-beside them; the sign-off run of `fofb_125` took 1 h 36 min alone at 8 jobs, most
-of it DRC
-(release 1.1, two levels: 2 h 20 min in all; release 1.0: 2 h 26 min).
+the checkout; a clone elsewhere reports `lock` as not applicable. The
+release 1.2 run on 8 threads took 3 h 27 min in all: 64 minutes of flow from
+the RTL, 3 and 8 minutes for the two ECO rounds, and two waves of sign-off of
+about 65 minutes each, most of it DRC (release 1.1, two levels: 2 h 20 min;
+release 1.0: 2 h 26 min). Under the release bars, which leave out the kit's
+extra DRC rules, a level's sign-off run takes 35 to 47 minutes at 4 jobs.
 `make views`, `make views-125` and `make views-150` write the hand-off views
 (GDS, LEF, Liberty at three corners, netlist, SPEF and the mode constraints)
 into `build/fofb/views`, `build/fofb_125/views` and `build/fofb_150/views`.
