@@ -10,7 +10,9 @@ signoff-early`` now runs ``signoff run --early`` on ``fofb``, ``fofb_125`` and
 
 On a clean clone of commit b4504c1 outside the project folder, with an empty
 home folder, ``.ci/run`` passed in 1,222 s on 8 threads while a flow run of 8
-threads shared the machine. Each early run took about 75 s.
+threads shared the machine. Each early run took about 75 s. On a clean clone
+of the commit that records these runs, with the machine otherwise idle,
+``.ci/run`` passed in 732 s.
 
 .. code-block:: text
 

@@ -255,8 +255,9 @@ placement with the floorplan check and its three failing cases; the timing of
 the three modes and the 6.667 ns target report; and `signoff run --early` on
 each of the three levels (`fofb` at 8.333 ns, `fofb_125` at 8.0 ns and
 `fofb_150` at 6.667 ns), all on the placed base. It fails when any of these
-fails. On a clean clone of main, `.ci/run` took 20 minutes on 8 threads with
-a flow run at 8 threads beside it; the three early runs took about 75 s each.
+fails. On a clean clone of main, `.ci/run` took 12 minutes on 8 threads
+alone, and 20 minutes with a flow run at 8 threads beside it; the three early
+runs take 40 to 75 s each.
 
 `make signoff` builds the 120 MHz base from the RTL to GDS and the 125 MHz
 and 150 MHz ECO levels on its routed database, writes the pin orders and
